@@ -1,0 +1,451 @@
+Interface
+=========
+
+The directory slice ``dir_slice`` sits between the tile's mesh stop (south edge), the memory side (west edge), the data bank (east edge, north in the ECO revision) and the tile's control bus (north edge).
+Every transfer on a link is one cycle of ``clk`` with the valid signal high.
+Bit fields are listed most significant first.
+A line address is PA[43:6] of the 44-bit physical address (38 bits).
+
+Ports
+-----
+
+All link ports are timed to ``clk_core`` and have a flip-flop at the pin with no logic in front of it.
+The register bus is timed to ``clk_ctrl``.
+
+============================  =====  =====  ==========================================
+port                          dir    width  function
+============================  =====  =====  ==========================================
+``clk``                       in     1      core clock, 900 MHz
+``rst_core_n``                in     1      core reset, active low, asynchronous to ``clk``
+``rst_ctrl_n``                in     1      control reset, active low, asynchronous to ``clk``
+``req_valid``                 in     1      request transfer
+``req_data``                  in     72     request message
+``req_credit``                out    1      one request credit returned
+``rsp_valid``                 out    1      response transfer
+``rsp_data``                  out    40     response message
+``rsp_credit``                in     1      one response credit granted
+``inv_valid``                 out    1      invalidate transfer
+``inv_data``                  out    80     invalidate message
+``inv_credit``                in     1      one invalidate credit granted
+``ack_valid``                 in     1      ack transfer
+``ack_data``                  in     12     ack message
+``ack_credit``                out    1      one ack credit returned
+``mem_req_valid``             out    1      memory request transfer
+``mem_req_data``              out    56     memory request message
+``mem_req_credit``            in     1      one memory request credit granted
+``mem_cpl_valid``             in     1      memory completion transfer
+``mem_cpl_data``              in     16     completion message
+``mem_cpl_credit``            out    1      one completion credit returned
+``dbk_cmd_valid``             out    1      data-bank command transfer
+``dbk_cmd_data``              out    24     data-bank command
+``csr_awvalid``               in     1      AXI4-Lite write address valid
+``csr_awready``               out    1      write address ready
+``csr_awaddr``                in     12     write byte address
+``csr_wvalid``                in     1      write data valid
+``csr_wready``                out    1      write data ready
+``csr_wdata``                 in     32     write data
+``csr_wstrb``                 in     4      write byte strobes
+``csr_bvalid``                out    1      write response valid
+``csr_bready``                in     1      write response ready
+``csr_bresp``                 out    2      write response
+``csr_arvalid``               in     1      read address valid
+``csr_arready``               out    1      read address ready
+``csr_araddr``                in     12     read byte address
+``csr_rvalid``                out    1      read data valid
+``csr_rready``                in     1      read data ready
+``csr_rdata``                 out    32     read data
+``csr_rresp``                 out    2      read response
+``csr_phase``                 out    1      high in the core cycle that ends on a ``clk_ctrl`` edge
+``csr_irq``                   out    1      interrupt, level
+``scan_en``                   in     1      scan shift enable
+``test_mode``                 in     1      test mode, opens every clock gate
+``scan_in``                   in     8      scan chain inputs
+``scan_out``                  out    8      scan chain outputs
+============================  =====  =====  ==========================================
+
+Request (``req_data``, 72 bits)
+-------------------------------
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[71:68]    op      request opcode
+[67:63]    core    requesting core, 0 to 31
+[62:25]    line    line address PA[43:6]
+[24:17]    txn     the core's transaction id, returned in the response
+[16:0]     -       reserved, ignored
+=========  ======  ================================================
+
+====  ========  ============================================================
+op    name      meaning
+====  ========  ============================================================
+1     RD_S      read for a shared copy (core holds the line invalid)
+2     RD_X      read for ownership (core holds the line invalid)
+3     UPG       upgrade to ownership (core holds the line shared)
+4     WB        writeback of a modified line (data waits in the core's writeback buffer)
+5     EVC       clean eviction (core held the line shared or exclusive and clean)
+====  ========  ============================================================
+
+Any other opcode is reserved. Such a request is dropped without a response, logged (``ERR_INFO`` type 4) and counted (``CNT_BADOP``), and its credit is returned.
+
+Response (``rsp_data``, 40 bits)
+--------------------------------
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[39:37]    op      response opcode
+[36:32]    core    destination core
+[31:24]    txn     transaction id of the request
+[23:0]     line    PA[29:6] of the request's line
+=========  ======  ================================================
+
+====  ========  ============================================================
+op    name      meaning
+====  ========  ============================================================
+1     GNT_S     shared copy granted, data comes from the data bank
+2     GNT_M     ownership granted, data comes from the data bank
+3     GNT_UPG   ownership granted, no data (answer to an upgrade from a holder)
+4     WB_ACK    writeback or eviction done, the writeback buffer may be freed
+====  ========  ============================================================
+
+Invalidate (``inv_data``, 80 bits)
+----------------------------------
+
+One invalidate is multicast to every core in its mask.
+Each core in the mask answers with exactly one ack.
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[79:76]    op      1 INV (invalidate), 2 DOWNGRADE (keep a shared copy)
+[75:38]    line    line address PA[43:6]
+[37:6]     mask    one bit per core that must act and ack
+[5:0]      trk     tracker entry that waits for the acks
+=========  ======  ================================================
+
+Ack (``ack_data``, 12 bits)
+---------------------------
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[11:6]     trk     tracker entry from the invalidate
+[5:1]      core    acking core
+[0]        dirty   the core holds modified data for the line
+=========  ======  ================================================
+
+A dirty ack makes the slice send a data-bank ``WR_CORE`` command for the acking core, which the data bank serves from that core's line or writeback buffer.
+
+Memory request (``mem_req_data``, 56 bits)
+------------------------------------------
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[55:54]    op      1 READ (fill), 2 WRITE (writeback)
+[53:16]    line    line address
+[15:10]    trk     tracker entry
+[9:5]      core    core whose request allocated the entry
+[4:1]      way     data-bank way that receives or supplies the line
+[0]        bank    data-bank bank (PA[6])
+=========  ======  ================================================
+
+A WRITE takes its data from the data bank's ``RD_MEM`` command of the same entry, which the slice sends in the same cycle or earlier.
+
+Memory completion (``mem_cpl_data``, 16 bits)
+---------------------------------------------
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[15:14]    op      1 FILL_DONE (fill data is held for the data bank), 2 WB_DONE
+[13:8]     trk     tracker entry of the request
+[7:0]      -       reserved, ignored
+=========  ======  ================================================
+
+Data-bank command (``dbk_cmd_data``, 24 bits)
+---------------------------------------------
+
+=========  ======  ================================================
+bits       field   meaning
+=========  ======  ================================================
+[23:21]    op      command
+[20]       bank    PA[6]
+[19:12]    row     PA[14:7]
+[11:8]     way     way of the set
+[7:3]      core    core that receives or supplies the line
+[2:0]      -       reserved, driven low
+=========  ======  ================================================
+
+====  =========  ============================================================
+op    name       meaning
+====  =========  ============================================================
+1     RD_CORE    read the way and send the line to the core
+2     WR_CORE    write the way with the core's line (dirty ack or writeback)
+3     RD_MEM     read the way and send the line to memory (writeback)
+4     FILL       write the way with the memory's fill data and forward the line to the core
+====  =========  ============================================================
+
+The data bank accepts one command in every cycle and executes commands in order, so the order in which the slice sends them is the order of their effects.
+``RD_MEM`` carries the core of the entry's request in its core field.
+
+Credits
+-------
+
+Every link except the data-bank command is credited.
+A credit signal high for one cycle passes one credit.
+A sender never sends without a credit, and the receiver's behaviour is undefined if it does.
+
+==============  =============  ==============================================
+link            credits from   count
+==============  =============  ==============================================
+request         slice          16, one per ingress entry
+ack             slice          4, one per ack buffer entry
+completion      slice          4, one per completion buffer entry
+response        mesh stop      as many as its buffer holds, at most 16
+invalidate      mesh stop      as many as its buffer holds, at most 16
+memory request  memory side    as many as its buffer holds, at most 16
+==============  =============  ==============================================
+
+The slice returns its initial credits, one per cycle, only after a core reset has ended and both banks have walked their rows.
+A request credit comes back when the request leaves the ingress buffer, either into a bank pass or into the park store.
+An ack or completion credit comes back when the tracker has taken the message.
+``rst_core_n`` is also the reset of the mesh stop's and memory side's link state toward the slice, so after a core reset every credit count on both ends starts from zero and no message of the old traffic arrives.
+
+Directory state
+---------------
+
+A set holds 16 ways.
+A way word is 32 bits: [28:0] tag (PA[43:15]), [30:29] state and [31] even parity over all 32 bits.
+An invalid way is written as all zeros.
+Each way also has a 32-bit core-valid vector, one bit per core.
+
+=====  ==========  ====================================================================
+code   state       meaning
+=====  ==========  ====================================================================
+0      I           way invalid
+1      S           the cores in the vector hold shared copies, the data bank equals memory
+3      M           the cores in the vector hold shared copies, the data bank may be newer than memory
+2      E           the one core in the vector owns the line and may modify it, and the line is written back to memory when it leaves
+=====  ==========  ====================================================================
+
+The vector of an S or M line may be empty.
+An E line is always written back when it is cast out, because the slice does not know whether the data bank's copy is newer than memory.
+
+Lookup outcomes
+---------------
+
+Each request makes exactly one pass through its bank.
+A pass hits when a way's tag equals the request's and its state is not I.
+The tables give the state and vector written by the pass, the messages sent from the pass and the messages that its tracker entry sends later.
+``r`` is the requesting core, ``o`` the owner of an E line.
+
+Read for a shared copy (RD_S):
+
+=========================  ===========================  =====================================================
+case                       written                      messages
+=========================  ===========================  =====================================================
+hit S or M                 vector + r                   GNT_S and RD_CORE from the pass
+hit E, owner r             M, vector r                  GNT_S and RD_CORE from the pass
+hit E, owner o             M, vector o + r              entry: DOWNGRADE to o, after its ack GNT_S and RD_CORE
+miss                       S, vector r, in the victim   entry: fill (see below), then GNT_S
+=========================  ===========================  =====================================================
+
+Read for ownership (RD_X), and upgrade (UPG) from a core that is not in the vector:
+
+=========================  ===========================  =====================================================
+case                       written                      messages
+=========================  ===========================  =====================================================
+hit, no other holder       E, vector r                  GNT_M and RD_CORE from the pass
+hit, other holders         E, vector r                  entry: INV to the others, after every ack GNT_M and RD_CORE
+miss                       E, vector r, in the victim   entry: fill, then GNT_M
+=========================  ===========================  =====================================================
+
+An upgrade from a core that is in the vector is answered like RD_X, with GNT_UPG and no ``RD_CORE``.
+
+Writeback (WB):
+
+=================================  ==================  ==============================================
+case                               written             messages
+=================================  ==================  ==============================================
+hit E, owner r                     M, vector empty     WR_CORE and WB_ACK from the pass
+hit, otherwise (stale writeback)   vector - r          WB_ACK
+miss, victim line of an entry      entry's victim      WR_CORE and WB_ACK from the pass, and the entry's
+                                   becomes dirty       writeback follows
+miss                               nothing             WB_ACK
+=================================  ==================  ==============================================
+
+Clean eviction (EVC):
+
+=========================  ==================  ==============================
+case                       written             messages
+=========================  ==================  ==============================
+hit E, owner r             M, vector empty     WB_ACK
+hit, otherwise             vector - r          WB_ACK
+miss                       nothing             WB_ACK
+=========================  ==================  ==============================
+
+A pass that writes the vector also writes the state and tag of the same way.
+A pass that hits or allocates with RD_S, RD_X or UPG updates the set's LRU toward its way.
+WB and EVC passes leave the LRU alone.
+
+Fill and cast-out
+-----------------
+
+A miss takes a victim way, writes the new tag, state and vector into it in its own pass, and allocates a tracker entry.
+The entry locks the way, holds the new line and the victim line, and sends the fill READ to memory from the pass.
+If the victim's vector is not empty, the pass also sends one INV for the victim line to those cores (back-invalidation).
+The entry then proceeds as follows.
+
+1. Each dirty ack sends ``WR_CORE`` for the acking core.
+2. Once every core in the mask has acked, a victim that was E or M, or that received a dirty ack or a merged writeback, is written back: ``RD_MEM`` to the data bank and a memory WRITE, in that order.
+3. Once the fill has completed (FILL_DONE) and step 2 has been sent or found unneeded, ``FILL`` goes to the data bank with the requester as its core, and the grant goes to the requester.
+4. The entry retires when the grant has been sent and, if a writeback was sent, its WB_DONE has arrived.
+
+An entry for a hit (downgrade or ownership) has no fill and no writeback.
+It answers once every core in its mask has acked and retires in the same cycle.
+
+Victim choice
+-------------
+
+The LRU word of a set is a 15-bit tree: node ``i`` has children ``2i+1`` and ``2i+2``, and the 16 leaves, left to right, are ways 0 to 15.
+At a node with bit 0 the walk goes to the lower ways, with bit 1 to the upper ways.
+An update toward way ``w`` sets every node on the path to point away from ``w``.
+
+1. If a way is invalid and not locked, the victim is the lowest such way.
+2. Otherwise the walk starts at the root and, at each node, takes the subtree that the node names unless every way in it is locked, in which case it takes the other.
+3. If all 16 ways are locked, the request waits.
+
+LRU storage: row PA[14:8] of the bank's LRU macro, 32-bit half PA[7], tree in the half's bits [14:0], the rest written as zeros.
+
+Waiting requests
+----------------
+
+A request waits when
+
+* its line equals the line or the victim line of a valid tracker entry (a writeback that meets a victim line is merged instead, and an eviction that meets one is answered at once),
+* an older request to its line is waiting,
+* it misses and all 16 ways of its set are locked,
+* it needs a tracker entry and none is free, or
+* it needs room for a memory request or an invalidate and the egress has none.
+
+A waiting request moves to the park store (16 entries) and returns its ingress credit.
+While the park store is full it stays in the ingress buffer.
+It becomes eligible again as soon as its cause has gone and is looked up again with no limit on the number of tries.
+
+Order
+-----
+
+* Requests to one line complete in arrival order.
+* Between requests to different lines, even of one set, the order of the passes is free, and with it the choice of victims.
+* Passes of one set never overlap in their read and write of the set.
+* Messages of one tracker entry leave in the order of its steps. Between messages of different entries and passes the order is free, except that every data-bank command of an entry is sent before it retires.
+* A response is never overtaken by a later response to the same core for the same line.
+* An ack or completion is taken whenever it arrives. When it retires an entry in the cycle in which a matching request is looked up, the request either waits and wakes at once or proceeds: both are allowed.
+* Acks and completions never wait behind requests.
+
+Obligations of the cores
+------------------------
+
+The cores, through the mesh stop, keep these rules, which the protocol relies on.
+
+* A core has at most one request outstanding for a line. After WB or EVC it waits for WB_ACK before it sends another request for that line.
+* A core answers every invalidate it receives with one ack.
+* A core with RD_S or RD_X outstanding for the line holds an invalidate or downgrade of that line until the grant has arrived, then applies it and acks.
+* A core with UPG outstanding applies an invalidate or downgrade at once and acks. If a GNT_UPG then arrives it ends shared after a downgrade and invalid after an invalidate. A GNT_M with data installs the line modified.
+* A core acks dirty when it holds the line modified or its writeback buffer holds the line, and keeps that data until the data bank has taken it.
+* INV leaves the core's copy invalid. DOWNGRADE leaves a shared copy, or none if the line was being written back.
+
+Errors
+------
+
+==============================  ==============  ===================================================
+event                           ``ERR_INFO``    action
+==============================  ==============  ===================================================
+tag word parity error           type 1          counted once a pass; the pass proceeds as read
+ack for no entry or core        type 2          dropped, counted
+completion no entry waits for   type 3          dropped, counted
+reserved request opcode         type 4          dropped, counted, credit returned
+==============================  ==============  ===================================================
+
+Parity is checked on all 16 way words of every pass while ``CTRL.PARITY_EN`` is set.
+A write regenerates the parity of every way in the written word.
+An ack is stray when its entry is not valid or its core is not in the entry's mask of cores still to ack, and a completion is stray when its entry is not valid or does not wait for that kind of completion.
+
+Registers
+---------
+
+The registers sit behind the AXI4-Lite port on ``clk_ctrl``.
+Addresses are byte addresses of 32-bit words, and bits not listed read as zero.
+Event counters and error capture live in the core domain and reset with ``rst_core_n``.
+Control fields live in the control domain and reset with ``rst_ctrl_n``.
+
+=======  ==============  ======  ===================================================================
+offset   name            access  fields
+=======  ==============  ======  ===================================================================
+0x000    ``ID``          RO      0x4449_5201
+0x004    ``CONFIG``      RO      [7:0] ``TRK_ENTRIES``, [15:8] ingress entries (16), [23:16] park entries (16), [31:24] ways (16)
+0x008    ``CTRL``        RW      [0] ``PARITY_EN`` (reset 1)
+0x00C    ``STATUS``      RO      [0] ``READY`` (walk done), [1] tracker full, [2] park store full, [13:8] tracker entries in use, [20:16] park entries in use
+0x010    ``ERR_INFO``    RO      [0] valid, [3:1] type, [31:8] detail of the first error since the last clear
+0x014    ``ERR_CLEAR``   W1P     [0] clears ``ERR_INFO``
+0x018    ``INJECT``      RW      [0] ``ARM`` (reads 1 until the injection has happened), [4:1] way
+0x01C    ``IRQ_STATUS``  W1C     [0] an error was logged
+0x020    ``IRQ_ENABLE``  RW      [0] enables ``csr_irq`` for ``IRQ_STATUS[0]`` (reset 0)
+0x024    ``CNT_CLEAR``   W1P     [0] clears every counter
+0x040    ``CNT_REQ``     RO      passes that completed (every request once, reserved opcodes included)
+0x044    ``CNT_HIT``     RO      RD_S, RD_X and UPG passes that hit
+0x048    ``CNT_MISS``    RO      passes that allocated a fill
+0x04C    ``CNT_BACKINV`` RO      back-invalidations sent
+0x050    ``CNT_WRBACK``  RO      memory writebacks sent
+0x054    ``CNT_STRAYACK`` RO     stray acks
+0x058    ``CNT_STRAYCPL`` RO     stray completions
+0x05C    ``CNT_PARITY``  RO      passes with a parity error
+0x060    ``CNT_BADOP``   RO      reserved opcodes
+=======  ==============  ======  ===================================================================
+
+``ERR_INFO`` detail, in ``ERR_INFO`` bits:
+
+=====  ===============================================
+type   detail
+=====  ===============================================
+1      [20] bank, [19:12] row, [11:8] way (the lowest failing way)
+2      [19:8] the ack message
+3      [23:8] the completion message
+4      [16:13] opcode, [12:8] core
+=====  ===============================================
+
+When several errors occur in one cycle, the lowest type is logged, and bank 0 before bank 1.
+A new error in the cycle of an ``ERR_CLEAR`` is logged.
+``IRQ_STATUS[0]`` sets with every logged error and clears when written with 1.
+``csr_irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``.
+Counters are 32 bits and wrap, and a clear in the cycle of an event wins.
+
+Writing ``INJECT`` with ``ARM`` set makes the next pass, in either bank, whose lookup follows the write see the parity bit of the given way inverted, as the parity check reads it.
+Exactly one pass is corrupted, and the stored words are not changed.
+
+W1P bits act once, in the core cycle that ``csr_phase`` marks after the write.
+The core domain sees a RW field as a level.
+
+Bus behaviour:
+
+* Write address and write data are taken together, in the cycle in which both are valid and no write response is pending.
+* A write to an RW register honours the byte strobes. A write to an RO register has no effect.
+* The response is OKAY for a mapped address and SLVERR for any other, and reads of other addresses return zero.
+* A read accepted in the cycle of a write to the same register returns the value before the write.
+* While the control domain is in reset every ready and valid output is low.
+* While only the core domain is in reset the bus works, and core-domain registers read their reset values.
+
+Resets
+------
+
+``rst_core_n`` resets the core domain: ingress buffer, park store, banks, tracker, egress queues, credit counts, counters and error capture.
+After it, each bank walks its 256 rows and writes every way word, core-valid word and LRU word to zero, then ``STATUS.READY`` rises and the slice returns its initial credits.
+No credit is returned and no message is sent while the core domain is in reset or walking.
+The control domain, the divided clock and ``csr_phase`` keep running.
+
+``rst_ctrl_n`` resets the control domain: the bus interface and the RW and W1C registers.
+Traffic is not disturbed.
+While it is held, ``clk_ctrl`` runs at the core rate and ``csr_phase`` is low.
+After it, ``clk_ctrl`` runs divided and ``csr_phase`` rises in the cycle before each ``clk_ctrl`` edge.
