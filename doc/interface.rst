@@ -208,7 +208,8 @@ invalidate      mesh stop      as many as its buffer holds, at most 16
 memory request  memory side    as many as its buffer holds, at most 16
 ==============  =============  ==============================================
 
-The slice returns its initial credits, one per cycle, only after a core reset has ended and both banks have walked their rows.
+The slice returns its initial credits only after a core reset has ended and both banks have walked their rows, one per cycle on each of its three links at once.
+The mesh stop and the memory side grant their first credit to the slice only after they have received the slice's first credit on their own link (``req_credit`` and ``mem_cpl_credit``), so no credit is lost while the slice leaves reset.
 A request credit comes back when the request leaves the ingress buffer, either into a bank pass or into the park store.
 An ack or completion credit comes back when the tracker has taken the message.
 ``rst_core_n`` is also the reset of the mesh stop's and memory side's link state toward the slice, so after a core reset every credit count on both ends starts from zero and no message of the old traffic arrives.
@@ -381,29 +382,29 @@ Addresses are byte addresses of 32-bit words, and bits not listed read as zero.
 Event counters and error capture live in the core domain and reset with ``rst_core_n``.
 Control fields live in the control domain and reset with ``rst_ctrl_n``.
 
-=======  ==============  ======  ===================================================================
-offset   name            access  fields
-=======  ==============  ======  ===================================================================
-0x000    ``ID``          RO      0x4449_5201
-0x004    ``CONFIG``      RO      [7:0] ``TRK_ENTRIES``, [15:8] ingress entries (16), [23:16] park entries (16), [31:24] ways (16)
-0x008    ``CTRL``        RW      [0] ``PARITY_EN`` (reset 1)
-0x00C    ``STATUS``      RO      [0] ``READY`` (walk done), [1] tracker full, [2] park store full, [13:8] tracker entries in use, [20:16] park entries in use
-0x010    ``ERR_INFO``    RO      [0] valid, [3:1] type, [31:8] detail of the first error since the last clear
-0x014    ``ERR_CLEAR``   W1P     [0] clears ``ERR_INFO``
-0x018    ``INJECT``      RW      [0] ``ARM`` (reads 1 until the injection has happened), [4:1] way
-0x01C    ``IRQ_STATUS``  W1C     [0] an error was logged
-0x020    ``IRQ_ENABLE``  RW      [0] enables ``csr_irq`` for ``IRQ_STATUS[0]`` (reset 0)
-0x024    ``CNT_CLEAR``   W1P     [0] clears every counter
-0x040    ``CNT_REQ``     RO      passes that completed (every request once, reserved opcodes included)
-0x044    ``CNT_HIT``     RO      RD_S, RD_X and UPG passes that hit
-0x048    ``CNT_MISS``    RO      passes that allocated a fill
-0x04C    ``CNT_BACKINV`` RO      back-invalidations sent
-0x050    ``CNT_WRBACK``  RO      memory writebacks sent
-0x054    ``CNT_STRAYACK`` RO     stray acks
-0x058    ``CNT_STRAYCPL`` RO     stray completions
-0x05C    ``CNT_PARITY``  RO      passes with a parity error
-0x060    ``CNT_BADOP``   RO      reserved opcodes
-=======  ==============  ======  ===================================================================
+=======  ================  ======  ===================================================================
+offset   name              access  fields
+=======  ================  ======  ===================================================================
+0x000    ``ID``            RO      0x4449_5201
+0x004    ``CONFIG``        RO      [7:0] ``TRK_ENTRIES``, [15:8] ingress entries (16), [23:16] park entries (16), [31:24] ways (16)
+0x008    ``CTRL``          RW      [0] ``PARITY_EN`` (reset 1)
+0x00C    ``STATUS``        RO      [0] ``READY`` (walk done), [1] tracker full, [2] park store full, [13:8] tracker entries in use, [20:16] park entries in use
+0x010    ``ERR_INFO``      RO      [0] valid, [3:1] type, [31:8] detail of the first error since the last clear
+0x014    ``ERR_CLEAR``     W1P     [0] clears ``ERR_INFO``
+0x018    ``INJECT``        RW      [0] ``ARM`` (reads 1 until the injection has happened), [4:1] way
+0x01C    ``IRQ_STATUS``    W1C     [0] an error was logged
+0x020    ``IRQ_ENABLE``    RW      [0] enables ``csr_irq`` for ``IRQ_STATUS[0]`` (reset 0)
+0x024    ``CNT_CLEAR``     W1P     [0] clears every counter
+0x040    ``CNT_REQ``       RO      passes that completed (every request once, reserved opcodes included)
+0x044    ``CNT_HIT``       RO      RD_S, RD_X and UPG passes that hit
+0x048    ``CNT_MISS``      RO      passes that allocated a fill
+0x04C    ``CNT_BACKINV``   RO      back-invalidations sent
+0x050    ``CNT_WRBACK``    RO      memory writebacks sent
+0x054    ``CNT_STRAYACK``  RO      stray acks
+0x058    ``CNT_STRAYCPL``  RO      stray completions
+0x05C    ``CNT_PARITY``    RO      passes with a parity error
+0x060    ``CNT_BADOP``     RO      reserved opcodes
+=======  ================  ======  ===================================================================
 
 ``ERR_INFO`` detail, in ``ERR_INFO`` bits:
 

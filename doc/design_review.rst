@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+Each fault below was shown with its failing case and fixed in the plan.
+Items marked planned have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 7 24 17
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - tag macros faced away from their channels
+     - All pins of ``fakeram_256x128`` are on its west edge at R0, so an unmirrored tag macro put its pins against the next core-valid macro or the core edge, and no channel saw a tag macro.
+     - high
+     - Tag macros MY in the north quads and R180 in the south, core-valid macros R0 and MX, LRU0 R0 and LRU1 MY.
+     - ``scripts/check_floorplan.py``
+   * - F2
+     - fill and answer passes took bank slots
+     - With every pass writing a bank finishes one pass per two cycles, and a second pass per miss gave 0.95 requests per clock at 10% misses and 0.67 at all misses.
+     - high
+     - Every request is one pass. A miss installs line, state, core-valid bit and LRU in its own W, and the tracker sends later messages without a pass.
+     - ``test=workload`` (``FIGURE req_per_kcycle`` at least 990), ``model/dir_pipe.m``
+   * - F3
+     - lost wake-up of a parked request
+     - A read of line X matched entry 5 in R in the cycle that entry 5 retired and pulsed its wake-up, so the read parked after the pulse and was never woken.
+     - high
+     - A waiting request is checked in each cycle against the entry's valid bit, not a retirement pulse.
+     - ``test=castout`` (retirement by last ack, fill completion and writeback completion), ``model/dir_pipe.m``
+   * - F4
+     - replay reordered and starved passes to one set
+     - Core 1's eviction of Z, replayed behind a writer of its set, was overtaken by core 1's next read of Z and then cleared core 1's bit while core 1 held Z. A steady stream to one set replayed one pass without end.
+     - high
+     - No replay. A pass whose set equals the set of the pass in L holds in R until that pass has written.
+     - ``model/dir_pipe.m`` (order per set and line, no starvation), ``test=same_set``
+   * - F5
+     - owned lines served and cast out from stale data
+     - Core 5's read hit on Z, held modified by core 1, was answered from the data bank and left core 1 owning Z. A modified victim's writeback read the data bank before the owner's dirty ack had delivered its data.
+     - high
+     - The owner is downgraded first and a dirty ack sends ``WR_CORE``. The writeback waits for every ack, and the fill waits for the writeback read.
+     - ``model/dir_msg.m`` (data values), ``test=castout``
+   * - F6
+     - victim line unprotected during its back-invalidation
+     - V, shared by core 1, was the victim of entry e, whose CAM held only the new line. Core 5's read of V hit the old tag and set its bit, and the install then dropped V while core 5 held it.
+     - high
+     - Each entry holds its line and its victim line and the CAM matches both. A writeback of the victim line is merged into the entry.
+     - ``model/dir_msg.m`` (inclusion), ``test=castout``
+   * - F7
+     - core reset left stale credits, acks and completions
+     - A core reset with 10 requests buffered and fills out for entries 0 to 4 left the mesh stop with 22 credits for 16 entries, and old acks and completions closed new entries 0 to 7.
+     - high
+     - ``rst_core_n`` also clears the mesh stop's and memory side's state toward the slice. The tracker keeps a mask of cores still to ack and drops, logs and counts stray acks and completions.
+     - ``test=core_reset``, ``test=errors``
+   * - F8
+     - divided clock could not leave reset
+     - The ``rst_ctrl_n`` synchronizer ran on ``clk_ctrl``, which stops while the phase flip-flop is reset to the closed value, so the control domain never saw its reset and its outputs stayed unknown.
+     - high
+     - Both synchronizers run on ``clk_core``, the synchronized control reset holds the phase open, and ``csr_phase`` is low in control reset.
+     - ``test=ctrl_reset``. Four-state reset simulation planned: first full sign-off run.
+   * - F9
+     - memory credits stalled hits
+     - With ``mem_req_credit`` used up, a read that would hit was held at A because it might miss.
+     - medium
+     - A reserves only a response and a data-bank command. Room for a memory request or an invalidate is checked in L.
+     - ``test=limits``
+   * - F10
+     - core events lost and register pulses doubled
+     - A one-cycle parity strobe in a core cycle without a ``clk_ctrl`` edge was never logged, counters counted half their events, and one injection pulse corrupted two passes.
+     - medium
+     - Counters and error capture stay in the core domain. A register write reaches it as a level or a pulse in the cycle that the phase marks.
+     - ``test=registers`` (counters against the model), ``test=errors`` (one corrupted pass)
+   * - F11
+     - L budget ended at clock-gated tracker entries
+     - An allocation driving an ICGx1 enable had to arrive 140 to 210 ps before the edge, leaving no margin for compare, victim choice and decode.
+     - medium
+     - L registers the decision and a free entry chosen a cycle earlier. The entry and its gate enable are written from W.
+     - placed timing run record in ``runs/`` (worst L-stage paths)
+   * - F12
+     - hit latency counted unstated stages
+     - With an ingress write and an egress queue stage an unloaded hit took 7 cycles, and 9 behind two writers.
+     - medium
+     - A takes from the input register when the buffer is empty, and W loads the output register when its queue is empty and a credit is held.
+     - ``test=latency`` (``FIGURE hit_latency_cycles``)
+   * - F13
+     - waiting requests held the request credits
+     - Ten cores reading one line during a 200-cycle fill sat in the 16-entry ingress buffer, leaving 6 credits and at most 0.75 requests per clock for other lines.
+     - medium
+     - A waiting request moves to a 16-entry park store and frees its ingress entry and credit.
+     - ``test=limits``
+   * - F14
+     - no hold repair on shift paths behind clock gates
+     - With the gates' test enable held at 1 in the flow, the timer passed no clock through them, and about 6,500 flip-flops had unrepaired shift hold paths.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the sign-off mode files set them.
+     - Shift-mode hold planned: first full sign-off run.
+   * - F15
+     - supply drop could not be shown
+     - 42 mW of macros is about 60 mA per rail at 0.7 V against a 21 mV limit. Fed at every strap the drop hardly shows, and a channel without straps of both nets has long rails.
+     - medium
+     - Straps of both nets over every channel and arm, and the tile's connection points as the only sources.
+     - IR drop planned: first full sign-off run.
+   * - F16
+     - core arithmetic left out the keep-out
+     - 282 x 201 um gives 53.4%, not 53%, over the core less the keep-out.
+     - low
+     - The core is derived from the first synthesis by the stated definition.
+     - ``scripts/check_floorplan.py`` (utilization)

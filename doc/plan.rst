@@ -1,0 +1,605 @@
+Pujili-DIR specification
+========================
+
+Pujili-DIR is one slice (``dir_slice``) of the inclusive last-level-cache directory of a 32-core server processor.
+The chip has 32 slices over 16 MB of LLC, so a slice tracks 512 KB, which is 8,192 lines of 64 B in 512 sets of 16 ways.
+For each line the slice keeps the tag, the MESI state and a 32-bit core-valid vector.
+The line data is held by the data bank next to the slice, and the slice tells the data bank which set and way to use with a 24-bit command.
+
+We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 50,000 placed cells.
+A second revision (``dir_slice_eco``) changes only I/O timing and the data-bank pin edge, and is made by an ECO on the routed database.
+
+Messages, credits, states, lookup outcomes, ordering rules, registers and resets as seen at the ports are defined in the interface specification.
+
+Addressing and storage
+----------------------
+
+The physical address is 44 bits and the line address is PA[43:6].
+The set index is PA[14:6].
+Its lowest bit, PA[6], selects one of two banks, so each bank holds 256 sets and is addressed by row PA[14:7].
+The tag is PA[43:15] (29 bits).
+The mesh picks the slice by a hash, which is not visible here.
+
+A way word is 32 bits and holds the tag, two state bits and even parity, as laid out in the interface specification, section Directory state.
+Each way also has a 32-bit core-valid word.
+
+.. list-table:: Macros per bank
+   :header-rows: 1
+
+   * - macro
+     - count
+     - word
+     - contents
+   * - ``fakeram_256x128`` (tag)
+     - 4
+     - 4 ways x 32 bits
+     - ways 4k to 4k+3 of one set per row
+   * - ``fakeram_256x128`` (core-valid)
+     - 4
+     - 4 ways x 32 bits
+     - core-valid words of the same ways
+   * - ``fakeregfile_128x64`` (LRU)
+     - 1
+     - 2 sets x 32 bits
+     - 15-bit tree LRU per set, written with the mask of its half
+
+The two banks use 18 macros.
+Each macro is instantiated through a wrapper (``dir_sram_256x128``, ``dir_rf_128x64``).
+The 256x128 macro has no write mask, so a write stores the whole 128-bit word, rebuilt from the word that the same pass read.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - module
+     - function
+   * - request ingress
+     - ``dir_req_in``
+     - 72-bit credited request link, 16-entry ingress buffer, 16-entry park store for waiting requests, credit return
+   * - arbiter
+     - ``dir_arb``
+     - per bank and per cycle, picks the oldest eligible request, woken requests first
+   * - bank pipeline (2)
+     - ``dir_bank``
+     - read, 16-way compare, hit and victim decision, write, message build
+   * - way-group compare (4 per bank)
+     - ``dir_way_group``
+     - compare of four ways and selection of their core-valid word, placed in a macro channel
+   * - tree LRU
+     - ``dir_plru``
+     - victim choice preferring invalid ways and skipping locked ways, update on each hit or allocation
+   * - in-flight tracker
+     - ``dir_tracker``
+     - ``TRK_ENTRIES`` entries for fills, writebacks and invalidations, the CAM and way locks of both banks, and the messages sent after a pass
+   * - response out
+     - ``dir_rsp_out``
+     - 40-bit credited response link
+   * - invalidate and ack
+     - ``dir_inv``
+     - 80-bit multicast invalidate out, 12-bit acks in
+   * - memory side
+     - ``dir_mem``
+     - 56-bit requests for fills and writebacks, 16-bit completions
+   * - data-bank command
+     - ``dir_dbk_out``
+     - 24-bit command (operation, bank, row, way, core)
+   * - registers
+     - ``dir_csr``
+     - AXI4-Lite slave on ``clk_ctrl``, with counters and error capture kept in the core domain
+   * - clocks and resets
+     - ``dir_clk_rst``
+     - divided clock, reset synchronizers, wrappers ``dir_clock_gate`` and ``dir_sync``
+
+``TRK_ENTRIES`` may be set from 24 to 40 and is planned at 32.
+It is fixed after the first synthesis at the value that comes nearest 50,000 placed cells, and stays in that range.
+
+Bank pipeline
+-------------
+
+Each bank has four stages of one cycle each.
+
+A (arbitrate)
+  The arbiter loads the bank's pass register.
+  When the ingress buffer is empty it takes the request straight from the input register.
+
+R (read)
+  The pass register drives the row address of the bank's eight 256x128 macros, and the LRU word is read in the same cycle.
+  The tracker CAM compares the pass's line against the line and the victim line of each valid entry, and its set against the locked ways.
+  The match and the 16-bit lock mask are registered with the pass.
+
+L (lookup and decide)
+  The tag and core-valid words arrive about 240 ps after the clock edge.
+  Each way group compares its four ways in its channel and selects the matching core-valid word.
+  The bank then decides hit or miss and chooses the victim from the LRU tree, the lock mask and the invalid ways.
+  The eight read words, the decision and a free tracker entry chosen in the previous cycle are registered next to the logic that uses them.
+
+W (write and emit)
+  A pass that writes drives the tag and core-valid macros of one way group and the LRU write port with its half mask.
+  The tracker entry and its clock-gate enable are written from W's registers.
+  The pass places its response, invalidate, memory and data-bank messages into their egress queues, or directly into the output register when the queue is empty and a credit is held.
+
+Two holds keep the pipeline correct.
+
+* A write in W uses the R slot of its bank in that cycle, so the pass in R holds for one cycle.
+* A pass in R whose set equals the set of the pass in L holds until that pass has written.
+  This compares two registered 8-bit rows and is the check against the pass one cycle ahead.
+
+With these holds no pass reads a row that an older pass is about to change, passes to one set stay in order, and the CAM in R sees all entries allocated by older passes of the same set.
+There is no replay.
+A bank reads in each cycle while no pass writes, and in alternate cycles while all passes write.
+
+Room in the egress is claimed in two steps.
+A reserves one response slot and one data-bank command slot for the pass.
+L checks room for a memory request or an invalidate, and a pass without that room waits like a conflict.
+W therefore never stalls, and hits are still answered while the memory side is full.
+
+Tracker and flows
+-----------------
+
+Each request makes one pass, misses included.
+The work that follows a pass is done by its tracker entry, which sends the later messages without another pass.
+An entry holds its line, its victim line, the locked way (bank, row, way), the requester and transaction, and the mask of cores that still have to ack.
+The states written and the messages sent are listed in the interface specification, sections Lookup outcomes and Fill and cast-out.
+
+Read hit
+  The response and the ``RD_CORE`` command leave from W.
+  The pass writes the new core-valid word and updates the LRU.
+
+Read hit on a line held exclusive by another core
+  The pass writes the final state and allocates an entry, which sends the owner a ``DOWNGRADE``.
+  A dirty ack makes the entry send ``WR_CORE`` for the owner's data first.
+  The requester is answered after the ack.
+
+Ownership or upgrade with other holders
+  The pass writes the final state, and the entry sends one multicast ``INV`` to the other holders.
+  The entry answers when every core in its mask has acked.
+
+Miss
+  The pass installs the new line in the victim way and allocates an entry, which locks the way and sends the fill ``READ``.
+  If the victim has core-valid bits set, the pass also sends one ``INV`` to those cores (back-invalidation).
+  Each dirty ack sends ``WR_CORE`` for that core.
+  The writeback of a dirty victim (``RD_MEM`` and the memory ``WRITE``) waits for every ack, and the fill's ``FILL`` command waits for that read.
+  The grant goes out with the ``FILL`` after the fill completes.
+
+Core writeback and clean eviction
+  The pass updates the state and the core-valid word, and sends ``WR_CORE`` for a dirty line.
+  A writeback that meets the victim line of an entry is merged into that entry, so its data reaches the data bank before the entry's ``RD_MEM``.
+  An eviction that meets a victim line is answered at once.
+
+Stray ack or completion
+  An ack from a core that is not in the entry's mask, or a completion for an entry that does not wait for one, is dropped, logged and counted.
+
+Acks and completions are taken from separate buffers and do not wait behind requests.
+All links into the slice are credited, so the slice's queues cannot deadlock.
+
+Park store and wake-up
+----------------------
+
+A request waits when the CAM matches the line or victim line of an entry (apart from the writeback and eviction cases above), when an older request to its line is waiting, when all 16 ways of its set are locked, when no tracker entry is free, or when L finds no egress room.
+A waiting request moves from the ingress buffer to the park store (16 entries) and returns its ingress credit, so waiting requests cannot use up the request credits.
+While the park store is full, a request that has to wait stays in the ingress buffer.
+
+Each parked request keeps its cause (the entry it matched, or the resource it lacked).
+Its eligibility is evaluated in each cycle from the present state, such as the matched entry's valid bit, and not from a retirement pulse.
+A request that matched an entry in the cycle in which the entry retired is therefore eligible again in the next cycle.
+The arbiter takes woken requests before new ones, and among them the oldest.
+
+Clocks
+------
+
+The slice has one clock pin, ``clk``.
+In the ``func`` mode it carries ``clk_core`` at 900 MHz (1.111 ns).
+``clk_ctrl`` at 450 MHz (2.222 ns) is made inside by a clock gate on ``clk_core`` that one phase flip-flop enables in alternate cycles.
+The register block runs on ``clk_ctrl`` and the rest of the slice on ``clk_core``.
+
+The two clocks are synchronous, so the paths between them are timed and need no synchronizer.
+A core-domain event reaches the register block as a level or a count held in the core domain.
+A register write reaches the core domain as a level, or as a pulse in the core cycle that the phase marks.
+The phase flip-flop drives ``csr_phase`` and is placed at that pin.
+
+Resets
+------
+
+Both reset pins pass through two-stage synchronizers clocked by ``clk_core``, and all logic resets synchronously.
+Each reset alone acts as follows.
+
+``rst_core_n``
+  Clears the core domain (ingress buffer, park store, banks, tracker, egress, credit counts, counters, error capture).
+  When it ends, each bank writes zeros to its 256 rows, one per cycle, and then the slice returns its initial credits.
+  No credit is returned and no message is sent before that.
+  The control domain, the divided clock and ``csr_phase`` keep running, and the register bus keeps working.
+  The mesh stop and the memory side clear their link state toward the slice with the same reset.
+
+``rst_ctrl_n``
+  Clears the bus interface and the control-domain registers.
+  While it is held, the synchronized reset holds the phase flip-flop at the value that opens the gate, so ``clk_ctrl`` runs at the core rate and the control domain sees its reset.
+  ``csr_phase`` is low, and all ready and valid outputs of the bus are low.
+  Traffic on the links is not disturbed.
+
+The full rules are in the interface specification, section Resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mode
+     - clocks and settings
+   * - ``func``
+     - ``clk_core`` on ``clk``, 1.111 ns, with ``clk_ctrl`` generated from it, divided by 2, 2.222 ns
+   * - ``shift``
+     - ``clk_scan`` on ``clk``, 10 ns, reaching every flip-flop, with ``scan_en`` = 1 and ``test_mode`` = 1
+
+In ``shift`` the clock gates' test enable opens them in each cycle, so one clock shifts all chains and no clock multiplexer is needed.
+Scan uses 8 chains.
+Clock gates with a test enable are placed in front of the tracker entries, the ingress entries, the registered L words and the register block.
+The flow's constraints leave ``scan_en`` and ``test_mode`` unset so that hold is repaired on the shift paths behind the gates, and the sign-off mode files set them by case analysis.
+
+Floorplan
+---------
+
+The core is about 282 x 201 um, a 1.4:1 rectangle at 53% starting utilization over the core less the keep-out.
+Coordinates below are core coordinates in um, with the origin at the south-west corner.
+
+::
+
+    north: clk, resets, csr_*, scan_*, test_mode     (dbk_* in the ECO revision)
+   +-----------------------+------------------+-----------------------+
+   | NW quad, bank 0       | registers, test  | NE quad, bank 1       |
+   | T ch C  T ch C        |      [keep-out]  | T ch C  T ch C        |
+   |-----------------------+  tracker         +-----------------------|
+   | west arm: bank 0 L,   | arbiter, tracker | east arm: bank 1 L,   |
+   | memory side           | LRU0       LRU1  | data-bank command     |  east: dbk_*
+   |-----------------------+                  +-----------------------|
+   | SW quad, bank 0       | ingress, egress  | SE quad, bank 1       |
+   +-----------------------+------------------+-----------------------+
+    south: req_*, rsp_*, inv_*, ack_*                west: mem_*
+
+Each bank's eight 256x128 macros form two quads of four, one in each corner on the bank's side.
+A quad is laid out as [tag | channel | core-valid] [tag | channel | core-valid], so each channel faces the tag macro and the core-valid macro of the same four ways.
+The way group's compare and core-valid select are placed in that channel.
+A band of logic in the shape of a "+" runs between the four quads.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+     - contents
+   * - SW, NW quads
+     - 0 to 104.9
+     - 0 to 84, 117 to 201
+     - bank 0 macros and way groups
+   * - SE, NE quads
+     - 177.1 to 282
+     - 0 to 84, 117 to 201
+     - bank 1 macros and way groups
+   * - west arm
+     - 0 to 104.9
+     - 84 to 117
+     - bank 0 L logic, memory side
+   * - east arm
+     - 177.1 to 282
+     - 84 to 117
+     - bank 1 L logic, data-bank command
+   * - centre column
+     - 104.9 to 177.1
+     - 0 to 201
+     - ingress and egress (south), arbiter, tracker, LRU0 and LRU1 (middle), registers and test (north)
+
+A quad is 4 x 16.72 + 2 x 19 = 104.9 um wide and 84 um high.
+Each channel is 19 um wide, which leaves room for standard-cell rows with taps beside the macros.
+The two quads on a side take 168 um of the 201 um height and leave a 33 um band for the arm.
+The centre column takes the remaining 282 - 2 x 104.9 = 72.2 um.
+
+All pins of both macro types are on M4 on the macro's west edge at R0, and the read data is at the south end of that edge.
+Macros are therefore not rotated by 90 degrees.
+
+.. list-table:: Macro orientations
+   :header-rows: 1
+
+   * - macro
+     - north quads
+     - south quads
+     - pins face
+   * - tag
+     - MY
+     - R180
+     - east, toward the channel
+   * - core-valid
+     - R0
+     - MX
+     - west, toward the channel
+   * - LRU0 (bank 0)
+     - R0
+     -
+     - west, toward bank 0
+   * - LRU1 (bank 1)
+     - MY
+     -
+     - east, toward bank 1
+
+The flip in y puts the read-data end of each macro at the arm, where the bank's L logic sits.
+
+The keep-out for the tile's process and thermal monitor is 20 x 20 um at (150, 135) to (170, 155), in the north half of the centre column.
+It blocks cells and signal routing on M1 to M7, and the M8 and M9 straps pass over it.
+
+The data-bank command registers are placed at the inner end of the east arm, near (180, 100).
+From there the east pins of the base revision and the north pins of the ECO revision are both within about 100 um.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - edge
+     - signals
+     - pins
+     - placement
+   * - south
+     - ``req_*``, ``rsp_*``, ``inv_*``, ``ack_*``
+     - 212
+     - across the centre column, beside ingress and egress
+   * - west
+     - ``mem_req_*``, ``mem_cpl_*``
+     - 76
+     - on the west arm
+   * - east
+     - ``dbk_cmd_valid``, ``dbk_cmd_data`` (base revision)
+     - 25
+     - on the east arm
+   * - north
+     - ``clk``, ``rst_core_n``, ``rst_ctrl_n``, ``csr_*``, ``scan_*``, ``test_mode``
+     - 129
+     - ``clk`` at the centre, the rest across the centre column
+   * - north
+     - ``dbk_cmd_valid``, ``dbk_cmd_data`` (ECO revision)
+     - 25
+     - east of the centre column, in the data bank's pin order
+
+Each mesh-stop and memory-side port has a flip-flop at the pin and no logic in front of it.
+The mesh registers sit at their pins from the first floorplan, because the ECO revision takes 160 ps more from them.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2.
+The mesh is on M8 (horizontal) and M9 (vertical), and via stacks join it to the rails and to the macro straps.
+Signals use M1 to M7 only.
+
+* M9 straps run over the full core height, with VDD at x = 6 + 12k and VSS at x = 12 + 12k.
+* M8 straps run over the full core width at the same pitch, with VDD at y = 6 + 12k and VSS at y = 12 + 12k.
+* A 12 um pitch puts straps of both nets over each 19 um channel, the 33 um arms and the centre column.
+* M5 straps cross each macro's M4 supply pins and connect to the M8 straps above.
+
+The drop limit is 3% of the supply on each rail, with 2.5 mW per 256x128 macro and 1 mW per 128x64 macro.
+The macros draw 16 x 2.5 + 2 x 1 = 42 mW, about 60 mA per rail at the typical 0.7 V, against a limit of 21 mV.
+The standard cells add the power of the workload run.
+This limit is the slice's share only, and the drop in the tile's grid above the connection points is counted by the tile.
+
+Supply connection points
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply enters only at the tile's connection points on the M9 straps.
+There are five points per net, one near each corner of the core and one at the centre.
+Each VDD point has a VSS point 50 um away, like a pair of bumps at 50 um pitch.
+These points are the supply sources for the drop analysis.
+Feeding the grid at all strap ends instead would understate the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - net
+     - layer
+     - x (um)
+     - y (um)
+   * - ``VDD_SW``
+     - VDD
+     - M9
+     - 30
+     - 30
+   * - ``VSS_SW``
+     - VSS
+     - M9
+     - 60
+     - 70
+   * - ``VDD_SE``
+     - VDD
+     - M9
+     - 246
+     - 30
+   * - ``VSS_SE``
+     - VSS
+     - M9
+     - 216
+     - 70
+   * - ``VDD_NW``
+     - VDD
+     - M9
+     - 30
+     - 170
+   * - ``VSS_NW``
+     - VSS
+     - M9
+     - 60
+     - 130
+   * - ``VDD_NE``
+     - VDD
+     - M9
+     - 246
+     - 170
+   * - ``VSS_NE``
+     - VSS
+     - M9
+     - 216
+     - 130
+   * - ``VDD_C``
+     - VDD
+     - M9
+     - 126
+     - 80
+   * - ``VSS_C``
+     - VSS
+     - M9
+     - 156
+     - 120
+
+The coordinates are core coordinates on the strap centre lines given above.
+The sign-off configuration adds the core's offset in the die.
+
+Clock tree
+----------
+
+The clock pin is at the north centre, near (141, 201).
+A trunk runs south along the centre column, west of the keep-out, to its middle near (141, 100).
+From there an H-tree branches west and east along the arms to the middle of each side, north and south to the quad centres, and then to the two channels of each quad.
+The centre column's logic is fed from the trunk, and the ``clk_ctrl`` gate sits near the register block at its north end.
+
+* Insertion delay from the pin is at most 350 ps for ``clk_core`` and 420 ps for ``clk_ctrl``, to match the tile's other blocks.
+* Skew is at most 80 ps among all sinks of a domain, macros included.
+* Macro clock pins may be clocked early within that skew, which gives hold margin at the macro inputs and setup margin on the read data.
+* Clock wires are routed on M5 to M7 with a non-default rule of double width and double spacing.
+* The tracker's gate enables come from W's registers, so no L-stage path ends at a clock gate.
+
+Budgets
+-------
+
+Area
+~~~~
+
+* Macros: 16 x 1404.5 + 2 x 280.9 = 23,034 um2 (16.72 x 84 um and 8.36 x 33.6 um).
+* Standard cells: about 10,000 scan flip-flops at 0.36 um2 and 40,000 other cells at 0.08 um2 give 3,600 + 3,200, about 7,000 um2.
+* Core: (23,034 + 7,000) / 0.53 + 400 um2 of keep-out = about 57,100 um2.
+  At 1.4:1 this is about 283 x 202 um.
+  We use 282 x 201 um, which gives 30,034 / (56,682 - 400) = 53.4% over the core less the keep-out.
+  The core is set again from the first synthesis by the same definition.
+
+L stage at SS
+~~~~~~~~~~~~~
+
+The L stage starts at the macro outputs and ends at flip-flops.
+
+* Period 1111 ps, less 30 ps uncertainty and 25 ps setup, leaves 1056 ps.
+* Macro clock-to-output is 240 ps, including the 10% derate applied to a macro that has only a typical view, which leaves 816 ps.
+* 5% OCV on the rest gives 816 / 1.05 = about 780 ps.
+* About 150 ps of that is wire, from the channels to the arm and from the arm to the tracker's free-entry select.
+* About 630 ps remains for the compare, hit detection, victim choice and decision.
+
+These figures rest on the macros' typical-only model and are estimates until the placed timing run.
+
+Hit latency
+~~~~~~~~~~~
+
+Pin to pin, a hit passes the input register, A, R, L, W and the output register.
+The request is captured in the cycle it arrives, and the response leaves in the fifth cycle after, so an unloaded hit takes 5 cycles.
+Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
+
+Throughput
+~~~~~~~~~~
+
+A writing pass costs its bank two R slots, its own and the one its write takes.
+With all passes writing, a bank therefore starts one pass in two cycles, and the two banks together start one per clock.
+Since each request is one pass, misses included, the slice sustains 1 request per clock from the link when passes are spread over both banks.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay is common to both sides.
+What remains inside is the period less the external delay and 30 ps uncertainty.
+It covers the pin wire and setup on inputs, and clock-to-output and the pin wire on outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - base in / out (ps)
+     - inside (ps)
+     - ECO in / out (ps)
+     - inside (ps)
+   * - mesh stop (``req_``, ``rsp_``, ``inv_``, ``ack_``)
+     - ``clk_core``
+     - 400 / 420
+     - 681 / 661
+     - 560 / 580
+     - 521 / 501
+   * - memory side (``mem_``)
+     - ``clk_core``
+     - 560 / 560
+     - 521 / 521
+     - 560 / 560
+     - 521 / 521
+   * - data-bank command (``dbk_``)
+     - ``clk_core``
+     - \- / 390
+     - \- / 691
+     - \- / 390
+     - \- / 691
+   * - registers (``csr_``)
+     - ``clk_ctrl``
+     - 890 / 890
+     - 1302 / 1302
+     - 890 / 890
+     - 1302 / 1302
+
+The mesh ports lose 160 ps on both sides in the ECO revision.
+Their registers are already at the pins, so the ECO needs no change there.
+The data-bank command moves from the east edge to the north edge, and its registers stay within about 100 um of either edge.
+
+ECO revision
+------------
+
+The ECO revision ``dir_slice_eco`` raises the mesh-stop input and output delays to 560 and 580 ps and moves ``dbk_*`` to the north edge in the data bank's pin order.
+It is a script run on the routed base database, with its own sign-off configuration.
+
+* The RTL does not change.
+* The macros and all other pins stay where they are.
+* The clock tree matches the base cell for cell, with clock buffers, clock gates and their placement unchanged and every flip-flop on its base leaf.
+* At most 2% of the standard-cell instances, about 1,000 at 50,000 cells, are added or moved.
+
+Protocol and pipeline models
+----------------------------
+
+The findings of the message model and the pipeline model are recorded here.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface specification and compares the slice against a reference model.
+Each run is selected with ``test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - checks
+   * - ``workload``
+     - sustained mixed traffic over both banks with misses and back-invalidations, prints ``FIGURE req_per_kcycle N`` (at least 990) and gives the activity for power
+   * - ``latency``
+     - unloaded hits and hits behind two writing passes of one bank, prints ``FIGURE hit_latency_cycles N`` (at most 7)
+   * - ``same_set``
+     - streams to one set, a core's eviction followed at once by its read of the same line, and order per set and per line
+   * - ``castout``
+     - back-invalidation, dirty victims and dirty acks, reads of an owned line and of a victim line during its back-invalidation, merged writebacks, and retirement in the cycle a matching request is in R
+   * - ``limits``
+     - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store and fully locked sets
+   * - ``errors``
+     - parity injection corrupting one pass, stray acks and completions, reserved opcodes, error log and interrupt
+   * - ``core_reset``
+     - ``rst_core_n`` in mid-traffic with the link models reset alike, and a request in the first cycle after the credits return
+   * - ``ctrl_reset``
+     - ``rst_ctrl_n`` in mid-traffic with traffic undisturbed, and a register access in the first cycle after it
+   * - ``registers``
+     - all registers and bus rules, W1P timing against ``csr_phase``, and each counter compared with the model
+   * - ``random``
+     - constrained random traffic from all cores against the reference model
+
+Beside the testbench, ``make model`` runs the message and pipeline models, a script checks the placed design against the floorplan and scan targets, and the sign-off run adds a flush of each scan chain and a four-state reset simulation.
