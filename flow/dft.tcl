@@ -1,0 +1,148 @@
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name is missing"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Removes the cells that drive only this net, and those behind them, once it has no load left.
+proc remove_dead_net {net} {
+    set block [ord::get_db_block]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength [$net getBTerms]]} continue
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads} continue
+        foreach inst $drivers {
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    lappend pending $other
+                }
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# SCAN FLIP-FLOPS
+# Each DFFHQN is replaced by the SDFH of the same drive and threshold under the same name; D, CLK and
+# QN keep their nets, and SE joins scan_en. The pins differ in number, so the cell is made anew.
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [port_net scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $cell -> drive vt]} continue
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        if {$twin eq "NULL"} {
+            error "scan: no scan twin for [$inst getName] ($cell)"
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        [$scan findITerm SE] connect $enable
+        incr count
+    }
+    set left 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} { incr left }
+    }
+    if {$left} {
+        error "scan: $left flip-flops or latches have no scan twin"
+    }
+    puts "scan: $count flip-flops swapped to scan flip-flops"
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            lappend flops [list $inst $x $y]
+        }
+    }
+    return $flops
+}
+
+# SCAN CHAINS
+# The flip-flops are cut into equal chains by x. Each chain runs down the west half of its stripe and
+# back up the east half, so that both of its ends lie near the scan pins on the north edge. SDFH has
+# only QN, so every stage inverts.
+proc stitch_scan_chains {count first_stage_pattern} {
+    set flops [lsort -integer -index 1 [scan_flops]]
+    set total [llength $flops]
+    set lengths {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set stripe [lrange $flops $first $last]
+        set half [expr {[llength $stripe] / 2}]
+        set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+        set up [lsort -integer -index 2 [lrange $stripe $half end]]
+        set order [lmap entry [concat $down $up] { lindex $entry 0 }]
+
+        # A chain must not end on the first stage of a synchronizer, whose input is asynchronous.
+        set end [llength $order]
+        while {$end > 1 && [string match $first_stage_pattern [[lindex $order end] getName]]} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+            incr end -1
+        }
+
+        set net [port_net "scan_in\[$chain\]"]
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [output_net [$inst findITerm QN]]
+        }
+        set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+        set old [$bterm getNet]
+        if {$old ne "NULL"} {
+            $bterm disconnect
+            remove_dead_net $old
+        }
+        $bterm connect $net
+        lappend lengths [llength $order]
+    }
+    puts "scan: $total flip-flops in $count chains of [join $lengths {, }]"
+}
