@@ -272,8 +272,6 @@ case                               written             messages
 =================================  ==================  ==============================================
 hit E, owner r                     M, vector empty     WR_CORE and WB_ACK from the pass
 hit, otherwise (stale writeback)   vector - r          WB_ACK
-miss, victim line of an entry      entry's victim      WR_CORE and WB_ACK from the pass, and the entry's
-                                   becomes dirty       writeback follows
 miss                               nothing             WB_ACK
 =================================  ==================  ==============================================
 
@@ -295,15 +293,16 @@ Fill and cast-out
 -----------------
 
 A miss takes a victim way, writes the new tag, state and vector into it in its own pass, and allocates a tracker entry.
-The entry locks the way, holds the new line and the victim line, and sends the fill READ to memory from the pass.
+The entry holds the new line and the victim line, and sends the fill READ to memory from the pass.
 If the victim's vector is not empty, the pass also sends one INV for the victim line to those cores (back-invalidation).
 The entry then proceeds as follows.
 
 1. Each dirty ack sends ``WR_CORE`` for the acking core.
-2. Once every core in the mask has acked, a victim that was E or M, or that received a dirty ack or a merged writeback, is written back: ``RD_MEM`` to the data bank and a memory WRITE, in that order.
+2. Once every core in the mask has acked, a victim that was E or M, or that received a dirty ack, is written back: ``RD_MEM`` to the data bank and a memory WRITE, in that order.
 3. Once the fill has completed (FILL_DONE) and step 2 has been sent or found unneeded, ``FILL`` goes to the data bank with the requester as its core, and the grant goes to the requester.
 4. The entry retires when the grant has been sent and, if a writeback was sent, its WB_DONE has arrived.
 
+Every entry, for a hit as well as for a miss, locks the way of its line until it retires.
 An entry for a hit (downgrade or ownership) has no fill and no writeback.
 It answers once every core in its mask has acked and retires in the same cycle.
 
@@ -325,7 +324,7 @@ Waiting requests
 
 A request waits when
 
-* its line equals the line or the victim line of a valid tracker entry (a writeback that meets a victim line is merged instead, and an eviction that meets one is answered at once),
+* its line equals the line or the victim line of a valid tracker entry, whatever its opcode,
 * an older request to its line is waiting,
 * it misses and all 16 ways of its set are locked,
 * it needs a tracker entry and none is free, or
@@ -334,6 +333,7 @@ A request waits when
 A waiting request moves to the park store (16 entries) and returns its ingress credit.
 While the park store is full it stays in the ingress buffer.
 It becomes eligible again as soon as its cause has gone and is looked up again with no limit on the number of tries.
+A request that waits on an entry is eligible once that entry is invalid or holds another line and victim line, so an entry that retires and is allocated again in the next cycle does not hold it.
 
 Order
 -----
@@ -354,7 +354,8 @@ The cores, through the mesh stop, keep these rules, which the protocol relies on
 * A core has at most one request outstanding for a line. After WB or EVC it waits for WB_ACK before it sends another request for that line.
 * A core answers every invalidate it receives with one ack.
 * A core with RD_S or RD_X outstanding for the line holds an invalidate or downgrade of that line until the grant has arrived, then applies it and acks.
-* A core with UPG outstanding applies an invalidate or downgrade at once and acks. If a GNT_UPG then arrives it ends shared after a downgrade and invalid after an invalidate. A GNT_M with data installs the line modified.
+* A core with UPG outstanding that still holds its shared copy applies an invalidate or downgrade at once and acks. If a GNT_UPG then arrives it ends shared after a downgrade and invalid after an invalidate. A GNT_M with data installs the line modified.
+* Once that copy is invalid, the core holds further invalidates and downgrades of the line until its grant has arrived, as with RD_X outstanding.
 * A core acks dirty when it holds the line modified or its writeback buffer holds the line, and keeps that data until the data bank has taken it.
 * INV leaves the core's copy invalid. DOWNGRADE leaves a shared copy, or none if the line was being written back.
 

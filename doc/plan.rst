@@ -373,8 +373,8 @@ The standard-cell rails are on M1 and M2.
 The mesh is on M8 (horizontal) and M9 (vertical), and via stacks join it to the rails and to the macro straps.
 Signals use M1 to M7 only.
 
-* M9 straps run over the full core height, with VDD at x = 6 + 12k and VSS at x = 12 + 12k.
-* M8 straps run over the full core width at the same pitch, with VDD at y = 6 + 12k and VSS at y = 12 + 12k.
+* M9 straps run over the full core height, with VDD at x = 6 + 12k and VSS at x = 12k.
+* M8 straps run over the full core width at the same pitch, with VDD at y = 6 + 12k and VSS at y = 12k.
 * A 12 um pitch puts straps of both nets over each 19 um channel, the 33 um arms and the centre column.
 * M5 straps cross each macro's M4 supply pins and connect to the M8 straps above.
 
@@ -413,46 +413,47 @@ Feeding the grid at all strap ends instead would understate the drop.
    * - ``VDD_SE``
      - VDD
      - M9
-     - 246
+     - 270
      - 30
    * - ``VSS_SE``
      - VSS
      - M9
-     - 216
+     - 240
      - 70
    * - ``VDD_NW``
      - VDD
      - M9
      - 30
-     - 170
+     - 180
    * - ``VSS_NW``
      - VSS
      - M9
      - 60
-     - 130
+     - 140
    * - ``VDD_NE``
      - VDD
      - M9
-     - 246
-     - 170
+     - 270
+     - 180
    * - ``VSS_NE``
      - VSS
      - M9
-     - 216
-     - 130
+     - 240
+     - 140
    * - ``VDD_C``
      - VDD
      - M9
-     - 126
-     - 80
+     - 138
+     - 86
    * - ``VSS_C``
      - VSS
      - M9
-     - 156
-     - 120
+     - 168
+     - 126
 
 The coordinates are core coordinates on the strap centre lines given above.
-The sign-off configuration adds the core's offset in the die.
+The corner points stand 30 um in from the core's edges, which leaves them inside the core as it is sized from synthesis (about 300 x 214 um).
+The sign-off configuration adds the core's offset in the die (2.16 um).
 
 Clock tree
 ----------
@@ -567,7 +568,53 @@ It is a script run on the routed base database, with its own sign-off configurat
 Protocol and pipeline models
 ----------------------------
 
-The findings of the message model and the pipeline model are recorded here.
+We check the message protocol and the bank pipeline with two Murphi models in ``model/``, run with Rumur at 4 threads.
+``make model`` runs both and fails on any error, outside CI.
+``make -C model variants`` sets each rule below back to the one it replaced and checks that its counterexample still appears.
+
+The message model holds the cores, one set of the directory with its states and vectors, the tracker entries, memory and the data bank.
+Links are unordered, with one message in flight per core and line on each link, and the cores keep the obligations of the interface specification.
+Each write by an owner raises the line's version, and every grant and every held copy must carry the latest version.
+The model checks a single writer or many readers, inclusion, the memory and data-bank contents of uncached, S and M lines, and that the slice drains once the cores stop sending.
+Any message that a state does not expect is an error.
+
+The pipeline model runs one bank cycle by cycle: stages A, R, L and W, the tracker's CAM and way locks, the park store and the LRU.
+New requests, retiring entries and whether a hit needs an entry are free inputs in every cycle.
+It checks that no pass reads a stale row, that no entry is allocated twice, that no two passes evict one way, that requests to one line complete in arrival order, that a parked request whose cause has gone is eligible, and that an eligible request is looked up within 4 cycles.
+
+========  ==============================================================  ==========  ======
+model     size                                                            states      time
+========  ==============================================================  ==========  ======
+message   2 cores, 2 lines in 1 way, 2 entries, 2 writes per line          24.6 M     260 s
+message   3 cores, 1 line                                                  42 k       1 s
+pipeline  3 lines in 2 sets of 1 way, 2 entries, park store 2              2.1 M      98 s
+========  ==============================================================  ==========  ======
+
+The models leave out credits and egress room, resets, parity, the second bank and the 16-way tree.
+The message model lets a miss take any unlocked way when no way is invalid.
+Larger sizes (3 cores with 2 lines, a park store of 3, one set of 2 ways) ran 10 to 15 minutes without an error and were cut there, so they are not proofs.
+
+The models found seven faults in the first version of the rules, and the rules now read as follows.
+Each counterexample is kept as a bench case in ``tests/cases/``.
+
+* A writeback or clean eviction whose line is the victim line of a valid entry waits for the entry like any other request (``victim_writeback_after_fill``, ``victim_eviction_reread``).
+  The first version merged such a writeback, whose late data-bank write could land after the fill, and answered such an eviction at once, which deadlocked against the core's held invalidate.
+  The core acks the entry's invalidate at once, dirty from its writeback buffer, so the data reaches the data bank without a merge.
+* A core whose upgrade is outstanding and whose shared copy has been invalidated holds further invalidates until its grant, as for RD_X (``upgrade_after_invalidate``).
+* Every entry locks the way of its line, for a hit as well as for a miss (``hit_entry_way_victim``).
+* The free entry chosen in L leaves out the entries that W allocates in the same cycle, and the two banks never get the same entry (``tracker_back_to_back_misses``).
+* A request parked on an entry also becomes eligible when that entry no longer holds its line as line or victim line (``retire_reuse_wakeup``).
+* The order check in L also covers requests woken from the park store and the pass in W that waits (``order_after_retire_race``).
+
+The writer of the models had to decide these points, which the RTL follows:
+
+* The ingress buffer and park store keep requests to one line in order, and only the oldest request of a line is looked up.
+* A core may write between receiving its grant and applying an invalidate it was holding, and then acks dirty.
+* The writeback of step 2 is unneeded once every ack is in and the victim is not dirty.
+* Entries retire at the end of a cycle, so R still sees them valid in that cycle.
+
+Forward progress is not guaranteed for a miss to a set whose 16 ways stay locked without a break, because newer hits to other lines of the set can keep renewing the locks.
+This needs 16 entries held on one set at once and is left as a known limit.
 
 Verification
 ------------
