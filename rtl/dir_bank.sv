@@ -35,11 +35,6 @@ module dir_bank
   output logic              alloc_valid,
   output logic [5:0]        alloc_id,
   output alloc_t            alloc,
-  output logic              merge_valid,     // W: a writeback joins the entry that casts its line out
-  output logic [5:0]        merge_id,
-  output logic              l_merge,         // L: a writeback meets a victim line
-  output logic [5:0]        l_merge_id,
-  input  logic              l_merge_live,    // L: that entry is still valid
 
   // W STAGE TO THE POOL
   output logic              fin_valid,
@@ -134,7 +129,6 @@ module dir_bank
   logic              w_miss;
   logic [2:0]        w_later_op;
   logic              w_later_rd_core;
-  logic              w_merge;
   logic              w_hit;
   logic              w_badop;
 
@@ -189,8 +183,6 @@ module dir_bank
 
   assign l_busy = l_valid;
   assign r_next = r_read;
-  assign l_merge = l_valid & (l_req.op == OP_WB) & l_cam_victim;
-  assign l_merge_id = l_cam_id;
 
   // MACRO ACCESS
   logic [3:0]   group_ce;
@@ -363,7 +355,6 @@ module dir_bank
   logic       d_miss;
   logic [2:0] d_later_op;
   logic       d_later_rd_core;
-  logic       d_merge;
   logic       need_entry;
   logic       need_mem;
   logic       need_inv;
@@ -371,7 +362,8 @@ module dir_bank
   logic       owner_is_core;
   logic       upgrade_holder;
 
-  assign line_blocked = (op_read & (l_cam_line | l_cam_victim)) | ((op_wb | op_evc) & l_cam_line);
+  // Every opcode waits for an entry that holds its line or victim line, writebacks included.
+  assign line_blocked = l_cam_line | l_cam_victim;
   assign owner_is_core = (hit_state == ST_E) & hit_has_core;
   assign upgrade_holder = op_upg & hit_has_core;
 
@@ -393,7 +385,6 @@ module dir_bank
     d_miss = 1'b0;
     d_later_op = RSP_GNT_S;
     d_later_rd_core = 1'b0;
-    d_merge = 1'b0;
     need_entry = 1'b0;
     need_mem = 1'b0;
     need_inv = 1'b0;
@@ -469,12 +460,6 @@ module dir_bank
         d_dbk = op_wb & owner_is_core;
         d_dbk_op = DBK_WR_CORE;
       end
-      else if (op_wb & l_cam_victim & l_merge_live) begin
-        // The writing core still holds its buffer and acks dirty, so the data reaches the data bank
-        // through that ack; a WR_CORE here could only add a stale copy. The entry sends the WB_ACK.
-        d_rsp = 1'b0;
-        d_merge = 1'b1;
-      end
     end
   end
 
@@ -525,7 +510,6 @@ module dir_bank
       w_fill <= 1'b0;
       w_inv <= 1'b0;
       w_alloc <= 1'b0;
-      w_merge <= 1'b0;
     end
     else begin
       w_valid <= l_valid;
@@ -536,7 +520,6 @@ module dir_bank
       w_fill <= proceed & d_fill;
       w_inv <= proceed & d_inv;
       w_alloc <= proceed & d_alloc;
-      w_merge <= proceed & d_merge;
     end
   end
 
@@ -561,7 +544,6 @@ module dir_bank
       w_later_rd_core <= d_later_rd_core;
       w_hit <= op_read & hit;
       w_badop <= op_bad;
-      merge_id <= l_cam_id;
     end
   end
 
@@ -632,8 +614,6 @@ module dir_bank
   assign alloc.rd_core = w_later_rd_core;
   assign alloc.miss = w_miss;
   assign alloc.mask = w_inv ? inv_mask : 32'd0;
-
-  assign merge_valid = w_merge;
 
   // W STAGE OUTCOME
   assign fin_valid = w_valid;

@@ -242,6 +242,9 @@ module dir_req_in
 
   // WAKE-UP
   // Evaluated every cycle from the level of the cause, so a retirement seen by no one still wakes.
+  // A wait on an entry ends for good once the entry has been seen invalid, because the same id may
+  // be allocated again in the next cycle for another line. An entry stays invalid for at least three
+  // cycles after it retires (free choice, L, W), so the parked request always sees one of them.
   logic [63:0] trk_valid_wide;
 
   assign trk_valid_wide = 64'(trk_valid);
@@ -267,7 +270,7 @@ module dir_req_in
         // level wake-up
         case (cause[entry])
           WAIT_NONE:  wake[entry] <= 1'b1;
-          WAIT_ENTRY: wake[entry] <= ~trk_valid_wide[cause_id[entry]];
+          WAIT_ENTRY: wake[entry] <= wake[entry] | ~trk_valid_wide[cause_id[entry]];
           WAIT_FULL:  wake[entry] <= trk_free_any;
           WAIT_MEM:   wake[entry] <= mem_room & inv_room;
           default:    wake[entry] <= inv_room;

@@ -2,7 +2,7 @@
 module dir_slice
   import dir_pkg::*;
 #(
-  parameter int TRK_ENTRIES = 32
+  parameter int TRK_ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst_core_n,
@@ -61,6 +61,11 @@ module dir_slice
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  // SIZE CHECK
+  if ((TRK_ENTRIES < 24) || (TRK_ENTRIES > 40)) begin : g_size_check
+    $error("TRK_ENTRIES must lie within 24 to 40");
+  end
 
   // CLOCKS AND RESETS
   logic clk_ctrl;
@@ -122,13 +127,6 @@ module dir_slice
   logic [1:0]              alloc_valid;
   logic [1:0][5:0]         alloc_id;
   alloc_t [1:0]            alloc;
-  logic [1:0]              merge_valid;
-  logic [1:0][5:0]         merge_id;
-  logic [1:0][4:0]         merge_core;
-  logic [1:0][7:0]         merge_txn;
-  logic [1:0]              l_merge;
-  logic [1:0][5:0]         l_merge_id;
-  logic [1:0]              l_merge_live;
 
   logic [1:0]              fin_valid;
   logic [1:0][POOL_W-1:0]  fin_src;
@@ -202,10 +200,6 @@ module dir_slice
 
   assign ready = &walk_done;
   assign rsp_in_mark[1:0] = dbk_bank_mark;
-  assign merge_core[0] = alloc[0].core;
-  assign merge_core[1] = alloc[1].core;
-  assign merge_txn[0] = alloc[0].txn;
-  assign merge_txn[1] = alloc[1].txn;
 
   // REQUEST INGRESS AND ARBITER
   dir_req_in #(
@@ -291,11 +285,6 @@ module dir_slice
     .alloc_valid    (alloc_valid[0]),
     .alloc_id       (alloc_id[0]),
     .alloc          (alloc[0]),
-    .merge_valid    (merge_valid[0]),
-    .merge_id       (merge_id[0]),
-    .l_merge        (l_merge[0]),
-    .l_merge_id     (l_merge_id[0]),
-    .l_merge_live   (l_merge_live[0]),
     .fin_valid      (fin_valid[0]),
     .fin_src        (fin_src[0]),
     .fin_wait       (fin_wait[0]),
@@ -352,11 +341,6 @@ module dir_slice
     .alloc_valid    (alloc_valid[1]),
     .alloc_id       (alloc_id[1]),
     .alloc          (alloc[1]),
-    .merge_valid    (merge_valid[1]),
-    .merge_id       (merge_id[1]),
-    .l_merge        (l_merge[1]),
-    .l_merge_id     (l_merge_id[1]),
-    .l_merge_live   (l_merge_live[1]),
     .fin_valid      (fin_valid[1]),
     .fin_src        (fin_src[1]),
     .fin_wait       (fin_wait[1]),
@@ -424,13 +408,6 @@ module dir_slice
     .alloc_valid    (alloc_valid),
     .alloc_id       (alloc_id),
     .alloc          (alloc),
-    .merge_valid    (merge_valid),
-    .merge_id       (merge_id),
-    .merge_core     (merge_core),
-    .merge_txn      (merge_txn),
-    .l_merge        (l_merge),
-    .l_merge_id     (l_merge_id),
-    .l_merge_live   (l_merge_live),
     .ack_valid      (ack_head_valid),
     .ack_data       (ack_head_data),
     .ack_take       (ack_take),

@@ -22,17 +22,10 @@ module dir_tracker
   output logic [1:0]                   free_valid,
   output logic [1:0][5:0]              free_id,
 
-  // ALLOCATION AND MERGE FROM W
+  // ALLOCATION FROM W
   input  logic [1:0]                   alloc_valid,
   input  logic [1:0][5:0]              alloc_id,
   input  alloc_t [1:0]                 alloc,
-  input  logic [1:0]                   merge_valid,
-  input  logic [1:0][5:0]              merge_id,
-  input  logic [1:0][CORE_W-1:0]       merge_core,
-  input  logic [1:0][TXN_W-1:0]        merge_txn,
-  input  logic [1:0]                   l_merge,
-  input  logic [1:0][5:0]              l_merge_id,
-  output logic [1:0]                   l_merge_live,
 
   // ACKS AND COMPLETIONS
   input  logic                         ack_valid,
@@ -105,11 +98,6 @@ module dir_tracker
   logic [N-1:0]              fill_done;
   logic [N-1:0]              wb_out;
   logic [N-1:0][2:0]         phase;
-  logic [N-1:0]              merged;         // a joined writeback waits for its WB_ACK
-  logic [N-1:0][CORE_W-1:0]  merged_core;    // answered once every ack is in
-  logic [N-1:0][TXN_W-1:0]   merged_txn;
-  logic [N-1:0]              merged_ready;   // the writing core has acked
-  logic [N-1:0]              merge_block;    // a pass in L or W may still join the entry
   logic [N-1:0]              dbk_pending;    // a data-bank command of the entry is still queued
   logic [N-1:0][5:0]         dbk_wait_mark;
   logic [N-1:0]              dbk_marked;     // the last command has entered its queue
@@ -224,29 +212,6 @@ module dir_tracker
 
     assign cam_line_hit[bank] = |(own & line_match);
     assign cam_victim_hit[bank] = |(own & victim_match);
-  end
-
-  // MERGE CHECK
-  // A writeback of a victim line joins the entry, which sends its WB_ACK once every ack is in,
-  // so that a dirty ack never makes the data bank read a writeback buffer that the core has freed.
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      l_merge_live[bank] = 1'b0;
-      for (int entry = 0; entry < N; entry++) begin
-        l_merge_live[bank] = l_merge_live[bank] | ((l_merge_id[bank] == 6'(entry)) & valid[entry]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int entry = 0; entry < N; entry++) begin
-      merge_block[entry] = 1'b0;
-      merged_ready[entry] = merged[entry] & (mask[entry] == '0);
-      for (int bank = 0; bank < 2; bank++) begin
-        merge_block[entry] = merge_block[entry] | (l_merge[bank] & (l_merge_id[bank] == 6'(entry)));
-        merge_block[entry] = merge_block[entry] | (merge_valid[bank] & (merge_id[bank] == 6'(entry)));
-      end
-    end
   end
 
   // FREE ENTRY CHOICE
@@ -380,7 +345,7 @@ module dir_tracker
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       want_dbk[entry] = valid[entry] & (((phase[entry] == PH_RDMEM) & ~read_pending[entry]) | ((phase[entry] == PH_DBK) & (~entry_miss[entry] | fill_done[entry])));
-      want_rsp[entry] = valid[entry] & ((phase[entry] == PH_GNT) | merged_ready[entry]);
+      want_rsp[entry] = valid[entry] & (phase[entry] == PH_GNT);
       want_mem[entry] = valid[entry] & (phase[entry] == PH_WRITE);
     end
   end
@@ -451,8 +416,7 @@ module dir_tracker
       answer_id = answer_id | ({6{grant_rsp[entry]}} & 6'(entry));
       answer_hold = answer_hold | (grant_rsp[entry] & dbk_pending[entry] & (dbk_sent_count != dbk_wait_mark[entry]));
       answer_mark = answer_mark | ({6{grant_rsp[entry]}} & dbk_wait_mark[entry]);
-      answer = answer | ({RSP_W{grant_rsp[entry] & merged_ready[entry]}} & {RSP_WB_ACK, merged_core[entry], merged_txn[entry], entry_victim_tag[entry][14:0], entry_set[entry]});
-      answer = answer | ({RSP_W{grant_rsp[entry] & ~merged_ready[entry]}} & {entry_rsp_op[entry], entry_core[entry], entry_txn[entry], entry_tag[entry][14:0], entry_set[entry]});
+      answer = answer | ({RSP_W{grant_rsp[entry]}} & {entry_rsp_op[entry], entry_core[entry], entry_txn[entry], entry_tag[entry][14:0], entry_set[entry]});
       write_request = write_request | ({MEM_W{grant_mem[entry]}} & {MEM_WRITE, entry_victim_tag[entry], entry_set[entry], 6'(entry), entry_core[entry], entry_way[entry], entry_set[entry][0]});
     end
   end
@@ -519,9 +483,6 @@ module dir_tracker
       rsp_marked <= '0;
       read_pending <= '0;
       read_wait_mark <= '0;
-      merged <= '0;
-      merged_core <= '0;
-      merged_txn <= '0;
     end
     else begin
       for (int entry = 0; entry < N; entry++) begin
@@ -534,7 +495,6 @@ module dir_tracker
           wb_out[entry] <= 1'b0;
           dbk_pending[entry] <= 1'b0;
           rsp_pending[entry] <= 1'b0;
-          merged[entry] <= 1'b0;
           read_pending[entry] <= alloc_hit0[entry] ? alloc[0].miss : alloc[1].miss;
           read_wait_mark[entry] <= alloc_hit0[entry] ? mem_bank_mark[0] : mem_bank_mark[1];
         end
@@ -576,18 +536,6 @@ module dir_tracker
             if (ack_dirty) begin
               victim_dirty[entry] <= 1'b1;
             end
-          end
-
-          // writeback of the victim line joined to the entry
-          for (int bank = 0; bank < 2; bank++) begin
-            if (merge_valid[bank] & (merge_id[bank] == 6'(entry))) begin
-              merged[entry] <= 1'b1;
-              merged_core[entry] <= merge_core[bank];
-              merged_txn[entry] <= merge_txn[bank];
-            end
-          end
-          if (grant_rsp[entry] & merged_ready[entry]) begin
-            merged[entry] <= 1'b0;
           end
 
           // completions
@@ -639,12 +587,12 @@ module dir_tracker
               end
             end
             PH_GNT: begin
-              if (grant_rsp[entry] & ~merged_ready[entry]) begin
+              if (grant_rsp[entry]) begin
                 phase[entry] <= PH_DRAIN;
               end
             end
             default: begin
-              if (~wb_out[entry] & ~dbk_pending[entry] & ~rsp_pending[entry] & ~merged[entry] & ~merge_block[entry]) begin
+              if (~wb_out[entry] & ~dbk_pending[entry] & ~rsp_pending[entry]) begin
                 valid[entry] <= 1'b0;
               end
             end
