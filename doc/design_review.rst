@@ -49,7 +49,7 @@ Items marked planned have not run yet.
      - victim line unprotected during its back-invalidation
      - V, shared by core 1, was the victim of entry e, whose CAM held only the new line. Core 5's read of V hit the old tag and set its bit, and the install then dropped V while core 5 held it.
      - high
-     - Each entry holds its line and its victim line and the CAM matches both. A writeback of the victim line is merged into the entry.
+     - Each entry holds its line and its victim line and the CAM matches both. A writeback or eviction of the victim line waits for the entry (the message model showed that a merge could land after the fill).
      - ``model/dir_msg.m`` (inclusion), ``test=castout``
    * - F7
      - core reset left stale credits, acks and completions

@@ -94,8 +94,8 @@ Units
      - ``dir_clk_rst``
      - divided clock, reset synchronizers, wrappers ``dir_clock_gate`` and ``dir_sync``
 
-``TRK_ENTRIES`` may be set from 24 to 40 and is planned at 32.
-It is fixed after the first synthesis at the value that comes nearest 50,000 placed cells, and stays in that range.
+``TRK_ENTRIES`` may be set from 24 to 40 and was planned at 32.
+It was fixed after the first synthesis at the value that comes nearest 50,000 placed cells, which is 24, the bottom of the range (the first synthesis record in ``runs/`` gives the counts).
 
 Bank pipeline
 -------------
@@ -167,8 +167,8 @@ Miss
 
 Core writeback and clean eviction
   The pass updates the state and the core-valid word, and sends ``WR_CORE`` for a dirty line.
-  A writeback that meets the victim line of an entry is merged into that entry, so its data reaches the data bank before the entry's ``RD_MEM``.
-  An eviction that meets a victim line is answered at once.
+  A writeback or eviction that meets the line or the victim line of an entry waits for the entry like any other request.
+  The core acks the entry's invalidate dirty from its writeback buffer, so the data reaches the data bank before the entry's ``RD_MEM`` without a merge.
 
 Stray ack or completion
   An ack from a core that is not in the entry's mask, or a completion for an entry that does not wait for one, is dropped, logged and counted.
@@ -635,7 +635,7 @@ Each run is selected with ``test=NAME``.
    * - ``same_set``
      - streams to one set, a core's eviction followed at once by its read of the same line, and order per set and per line
    * - ``castout``
-     - back-invalidation, dirty victims and dirty acks, reads of an owned line and of a victim line during its back-invalidation, merged writebacks, and retirement in the cycle a matching request is in R
+     - back-invalidation, dirty victims and dirty acks, reads of an owned line and of a victim line during its back-invalidation, writebacks and evictions of a victim line that wait for the entry, and retirement in the cycle a matching request is in R
    * - ``limits``
      - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store and fully locked sets
    * - ``errors``
