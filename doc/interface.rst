@@ -208,7 +208,7 @@ invalidate      mesh stop      as many as its buffer holds, at most 16
 memory request  memory side    as many as its buffer holds, at most 16
 ==============  =============  ==============================================
 
-The slice returns its initial credits only after a core reset has ended and both banks have walked their rows, one per cycle on each of its three links at once.
+The slice returns its initial credits only after a core reset has ended and both banks have walked their rows, one per cycle on each of its three links, the three starting within two cycles of each other.
 The mesh stop and the memory side grant their first credit to the slice only after they have received the slice's first credit on their own link (``req_credit`` and ``mem_cpl_credit``), so no credit is lost while the slice leaves reset.
 A request credit comes back when the request leaves the ingress buffer, either into a bank pass or into the park store.
 An ack or completion credit comes back when the tracker has taken the message.
