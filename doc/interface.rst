@@ -334,6 +334,7 @@ A waiting request moves to the park store (16 entries) and returns its ingress c
 While the park store is full it stays in the ingress buffer.
 It becomes eligible again as soon as its cause has gone and is looked up again with no limit on the number of tries.
 A request that waits on an entry is eligible once that entry is invalid or holds another line and victim line, so an entry that retires and is allocated again in the next cycle does not hold it.
+A request that waits because all 16 ways of its set are locked waits on the lowest-numbered entry that locks a way of the set, and is eligible once that entry has been seen invalid.
 
 Order
 -----
