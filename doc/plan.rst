@@ -387,72 +387,52 @@ Supply connection points
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply enters only at the tile's connection points on the M9 straps.
-There are five points per net, one near each corner of the core and one at the centre.
-Each VDD point has a VSS point 50 um away, like a pair of bumps at 50 um pitch.
+The tile's bumps stand over the slice at a 50 um pitch, with VDD and VSS alternating in both directions, so each VDD bump has VSS bumps 50 um away on four sides.
+Each bump has a 16 um pad, which lands on the one M9 strap of its net that runs under it.
 These points are the supply sources for the drop analysis.
 Feeding the grid at all strap ends instead would understate the drop.
 
-.. list-table::
+.. list-table:: Bump centres (core coordinates, um)
    :header-rows: 1
 
-   * - point
-     - net
-     - layer
-     - x (um)
-     - y (um)
-   * - ``VDD_SW``
-     - VDD
-     - M9
-     - 30
-     - 30
-   * - ``VSS_SW``
+   * - y
+     - x = 25
+     - 75
+     - 125
+     - 175
+     - 225
+     - 275
+   * - 182
      - VSS
-     - M9
-     - 60
-     - 70
-   * - ``VDD_SE``
      - VDD
-     - M9
-     - 270
-     - 30
-   * - ``VSS_SE``
      - VSS
-     - M9
-     - 240
-     - 70
-   * - ``VDD_NW``
      - VDD
-     - M9
-     - 30
-     - 180
-   * - ``VSS_NW``
      - VSS
-     - M9
-     - 60
-     - 140
-   * - ``VDD_NE``
      - VDD
-     - M9
-     - 270
-     - 180
-   * - ``VSS_NE``
-     - VSS
-     - M9
-     - 240
-     - 140
-   * - ``VDD_C``
+   * - 132
      - VDD
-     - M9
-     - 138
-     - 86
-   * - ``VSS_C``
      - VSS
-     - M9
-     - 168
-     - 126
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 82
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 32
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
 
-The coordinates are core coordinates on the strap centre lines given above.
-The corner points stand 30 um in from the core's edges, which leaves them inside the core as it is sized from synthesis (about 300 x 214 um).
+Under each pad the sources are three points 6 um apart along the strap of the pad's net nearest its centre (VDD straps at x = 6 + 12k, VSS at x = 12k), at the bump's y and 6 um above and below it.
+The array is centred on the core as it is sized from synthesis (about 296 x 212 um), and its outer pads end at least 8 um inside the core's edges.
 The sign-off configuration adds the core's offset in the die (2.16 um).
 
 Clock tree

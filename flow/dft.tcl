@@ -130,6 +130,28 @@ proc stitch_scan_chains {count first_stage_pattern} {
             incr end -1
         }
 
+        # A chain ends on a register that its reset clears, so that scan_out is known once the reset has
+        # acted: the one nearest the last stage moves to the end. The edge stripes hold long runs of
+        # data registers without a reset.
+        set last [lindex $order end]
+        if {![string match $::reset_register_pattern [$last getName]]} {
+            lassign [$last getLocation] last_x last_y
+            set best ""
+            foreach inst $order {
+                if {![string match $::reset_register_pattern [$inst getName]]} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $inst]
+                }
+            }
+            if {$best ne ""} {
+                set inst [lindex $best 1]
+                set index [lsearch -exact $order $inst]
+                set order [concat [lreplace $order $index $index] [list $inst]]
+            }
+        }
+
         set net [port_net "scan_in\[$chain\]"]
         foreach inst $order {
             [$inst findITerm SI] connect $net
@@ -141,7 +163,18 @@ proc stitch_scan_chains {count first_stage_pattern} {
             $bterm disconnect
             remove_dead_net $old
         }
-        $bterm connect $net
+
+        # The last flip-flop's output also feeds its own logic, so the port gets a buffer of its own.
+        set block [ord::get_db_block]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_out_buffer_$chain"]
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth])}] \
+            [expr {[[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm Y] connect $port_net
+        $bterm connect $port_net
         lappend lengths [llength $order]
     }
     puts "scan: $total flip-flops in $count chains of [join $lengths {, }]"

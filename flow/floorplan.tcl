@@ -122,6 +122,27 @@ set lru_y [expr {($core_height - $lru_height) / 2}]
 place_at [dict get $lru 0] [expr {$centre_x1 + $lru_gap}] $lru_y R0
 place_at [dict get $lru 1] [expr {$centre_x2 - $lru_gap - $lru_width}] $lru_y MY
 
+# The LRU pins stand three M4 tracks apart. Where an M5 track runs through their middle, the router
+# drops vias onto them whose M4 cover reaches into the macro's obstruction, and the first routes left
+# 286 markers at LRU0's pins. With their middle a quarter track off, as LRU1's were, they are entered
+# along M4 from outside without a marker.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+foreach bank {0 1} {
+    set inst [$block findInst [dict get $lru $bank]]
+    set box [$inst getBBox]
+    set pin_x [expr {[$inst getOrient] eq "R0" ? [$box xMin] + [um 0.012] : [$box xMax] - [um 0.012]}]
+    set shift [expr {($m5_pitch / 4 - ($pin_x - $m5_origin)) % $m5_pitch}]
+    if {$shift > $m5_pitch / 2} {
+        set shift [expr {$shift - $m5_pitch}]
+    }
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus $status
+}
+
 # KEEP-OUT
 set box [concat [die_point $keepout_x1 $keepout_y1] [die_point $keepout_x2 $keepout_y2]]
 create_blockage -region $box

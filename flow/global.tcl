@@ -211,8 +211,41 @@ if {$channel_regions} {
     }
 }
 
+# ARM JUNCTIONS
+# Each LRU macro fills 34 of the 44 um of the middle band where an arm meets the centre column, so the
+# traffic between arm and column passes on M1 to M4 only through slots of about 5 um above and below
+# it, or over it on M5 to M7. The first global routes had their worst gcells there (117% and 119%). A
+# partial blockage keeps cells sparse in the gap to the quads and in these slots, which frees their
+# tracks for the wires that cross. The blockages guide global placement only: the taps under them
+# would fail the placement check, so they are removed before legalization.
+set junctions {}
+set core [$block getCoreArea]
+set band_low [$core yMin]
+set band_high [$core yMax]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} { set band_low [expr {max($band_low, [$box yMax])}] }
+    if {[$box yMin] > $middle} { set band_high [expr {min($band_high, [$box yMin])}] }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lru_cell} continue
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]}]
+    set x1 [expr {[$box xMin] - [um [expr {$west ? $lru_gap + $junction_reach : $junction_reach}]]}]
+    set x2 [expr {[$box xMax] + [um [expr {$west ? $junction_reach : $lru_gap + $junction_reach}]]}]
+    set region [lmap value [list $x1 $band_low $x2 $band_high] { expr {double($value) / [um 1]} }]
+    lappend junctions [create_blockage -region $region -max_density $junction_density]
+    puts [format "junction at %s: cells at most %d%% in %.1f %.1f %.1f %.1f um" [$inst getName] $junction_density {*}$region]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+foreach blockage $junctions {
+    odb::dbBlockage_destroy $blockage
+}
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $sync_first_stage

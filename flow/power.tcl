@@ -18,8 +18,10 @@ lassign $strap_m6 width pitch
 add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
 lassign $strap_m7 width pitch
 add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+# The mesh straps lie where the specification puts the supply connection points: VSS on multiples of
+# the pitch from the core's corner and VDD half a pitch further.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

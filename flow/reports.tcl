@@ -6,7 +6,7 @@ set threshold_counts {}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $cell]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $cell]} continue
     incr cells
     if {[regexp {_ASAP7_75t_([A-Z]+)$} $cell -> threshold]} {
         dict incr threshold_counts $threshold

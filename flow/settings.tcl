@@ -43,10 +43,12 @@ set strap_m5 {0.12 5.4}               ;# width, pitch
 set strap_m6 {0.288 5.4}
 set strap_m7 {0.544 10.8}
 set mesh_width 1.6                    ;# M8 and M9
-set mesh_pitch 12.96                  ;# both nets within every 19 um channel and the arm
+set mesh_pitch 12.0                   ;# VDD at 6 + 12k um, VSS at 12k um; both nets over every 19 um channel
 
 # SCAN
 set scan_chains 8
+set scan_out_buffer BUFx4_ASAP7_75t_R
+set reset_register_pattern {*_SDFF*}   ;# registers with a synchronous reset, as synthesis names them
 set sync_first_stage {*sync*stage1*}
 
 # PLACEMENT
@@ -54,4 +56,23 @@ set channel_regions 1                  ;# way-group logic fenced into its macro 
 set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 set place_density 0.65
+set junction_density 45               ;# percent, around the LRU macros where the arms meet the column
+set junction_reach 4.0                ;# um beyond the gap on either side of an LRU macro
 set tap_distance 25
+
+# ROUTING
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# CLOCK TREE
+# SLVT buffers: the corner macros set the tree's depth, and LVT ones put them near the insertion limit.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_skew_target 40               ;# ps, half the limit, for routing and the macros
+set clock_pin_slew 45                  ;# ps at SS; wire sets most of it, and sign-off allows 60 at TT
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_clock_lead 20                ;# ps before the registers' mean, for hold at the macro inputs
+set setup_margin 20                    ;# ps, repair aim before routing
+set hold_margin 10                     ;# ps, at SS and FF
+set routed_hold_margin 5               ;# ps, on the routed layout

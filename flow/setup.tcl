@@ -6,9 +6,21 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
-proc read_libraries {} {
+# From the clock tree on, stages time setup at SS and hold at SS and FF. The memories have one view,
+# which serves both corners.
+proc read_libraries {{corners 0}} {
+    if {!$corners} {
+        foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners ss ff
     foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner ff $lib
     }
 }
 
@@ -17,6 +29,8 @@ proc set_wire_values {} {
     # The platform leaves the mesh layers without resistance, which stops the drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    # Clock wires run on M5 to M7; the platform's clock estimate (51 ohm/um) is near M2's.
+    set_wire_rc -clock -layer M5
 }
 
 proc read_constraints {} {
@@ -38,8 +52,8 @@ proc load_netlist {} {
 }
 
 # LATER STAGES
-proc load_stage {name} {
-    read_libraries
+proc load_stage {name {corners 0}} {
+    read_libraries $corners
     read_db $::stage_dir/$name.odb
     read_constraints
 }

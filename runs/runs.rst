@@ -2,13 +2,27 @@ Runs
 ====
 
 One row for each run that decided something; its record is named in the last column. Slack is
-setup at SS in the functional mode, with ideal clocks before the clock tree. Area is that of the
-cells and macros.
+setup at SS in the functional mode, with ideal clocks before the clock tree; hold is the worst of SS
+and FF from the clock tree on. Figures come from the flow's own estimates or extraction, except in
+rows marked "sign-off", which are sign-off's. Area is that of the cells and macros. The RTL changed
+between most runs, so the cell count moves by a few percent from row to row. In the rows of the
+global and detailed route, slack is that of the global route after its repair; n/r marks a figure
+that was not recorded.
 
-===================  ===========  ==========  =======  ======  ========  =====  ===========  ============================
-run                  stage        WNS (ps)    TNS      hold    overflow  DRC    area (um2)   record
-===================  ===========  ==========  =======  ======  ========  =====  ===========  ============================
-TRK_ENTRIES 24       placed       +65.0       0        -       -         -      34,017       ``first_synthesis.rst``
-TRK_ENTRIES 32       placed       +63.3       0        -       0 (trial) -      35,108       ``placed_timing.rst``
-TRK_ENTRIES 40       placed       +38.4       0        -       -         -      36,215       ``first_synthesis.rst``
-===================  ===========  ==========  =======  ======  ========  =====  ===========  ============================
+===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
+run                                  stage   WNS (ps)  TNS (ps)  hold (ps)  overflow   DRC  area (um2)  record
+===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
+TRK_ENTRIES 24                       placed  +65.0     0         -          -          -    34,017      ``first_synthesis.rst``
+TRK_ENTRIES 32                       placed  +63.3     0         -          0 (trial)  -    35,108      ``placed_timing.rst``
+TRK_ENTRIES 40                       placed  +38.4     0         -          -          -    36,215      ``first_synthesis.rst``
+memories on the nearest leaf         cts     -31.7     -304      -147.6     -          -    36,917      ``clock_tree.rst``
+memory buffers outside their region  cts     +5.8      0         +9.9       -          -    35,916      ``clock_tree.rst``
+memory buffers as leaf gates         cts     +61.2     0         +10.0      -          -    36,252      ``clock_tree.rst``
+arm junction blockage                groute  +27.6     0         +10.1      0          -    36,397      ``routing.rst``
+first detailed route                 route   +35.7     0         +10.6      0          289  36,407      ``routing.rst``
+LRU pins a quarter track off         final   +49.1     0         -7.3       0          0    n/r         ``routing.rst``
+same layout, sign-off                final   +57.6     0         +3.4       0          0    n/r         ``signoff_iterations.rst``
+leaf twins and scan-out buffers      final   +49.1     0         +8.4       0          0    35,373      ``signoff_iterations.rst``
+complete sign-off                    final   +62.9     0         +7.3       0          0    35,373      ``signoff_full.rst``
+chains end on reset registers        final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
+===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
