@@ -1,4 +1,5 @@
 include tools/tools.mk
+-include tools/check.mk
 
 # DESIGN
 DESIGN_TOP := dir_slice
@@ -6,6 +7,7 @@ RTL_FILES := rtl/dir_pkg.sv $(filter-out rtl/dir_pkg.sv,$(sort $(wildcard rtl/*.
 RTL_PARAMS :=
 THREADS := 8
 BUILD := build/flow
+FINAL := $(BUILD)/final
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,6 +21,18 @@ SLOW_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# Hold is repaired and judged at FF too, from the clock tree on.
+FAST_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+# The typical corner serves only the clock-pin slew, which sign-off judges there.
+TYP_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -30,7 +44,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakere
 FLOW_SDC := constraints/flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_SDC
+export DESIGN_TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TYP_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS FLOW_SDC
 export FLOW_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
@@ -41,7 +55,9 @@ export RTL_FILES RTL_PARAMS
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
 FLOW_VARS = "$(TOOL_VERSIONS)" "$(THREADS)" "$(PLATFORM_DIR)" "$(VTS)" "$(FLOW_SDC)"
 
-.PHONY: all synth floorplan place place-timing flow-ci check-floorplan check-floorplan-case clean-flow FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds place-timing flow-ci check-floorplan \
+	check-floorplan-case check-clocks check-clocks-case check-layout layout-images signoff signoff-iter \
+	clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,6 +65,12 @@ all: place
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/power.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(FINAL)/$(DESIGN_TOP).def
+gds: $(FINAL)/$(DESIGN_TOP).gds
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or settings changes: each stamp holds their
@@ -107,6 +129,70 @@ $(BUILD)/stamps/place: $(BUILD)/global.odb flow/place.tcl flow/reports.tcl $(FLO
 $(BUILD)/place.odb: $(BUILD)/stamps/place
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 
+# CLOCK TREE AND ROUTING
+$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_VARS))
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(call run_stage,cts,$(PNR_RUN) flow/cts.tcl)
+
+$(BUILD)/stamps/groute: $(BUILD)/cts.odb flow/groute.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_VARS))
+
+$(BUILD)/groute.odb: $(BUILD)/stamps/groute
+	$(call run_stage,groute,$(PNR_RUN) flow/groute.tcl)
+
+$(BUILD)/stamps/route: $(BUILD)/groute.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_VARS))
+
+$(BUILD)/route.odb: $(BUILD)/stamps/route
+	$(call run_stage,route,$(PNR_RUN) flow/route.tcl)
+
+# The last timing misses are repaired on the routed database.
+$(BUILD)/stamps/eco: $(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_VARS))
+
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	$(call run_stage,eco,$(PNR_RUN) flow/eco.tcl)
+
+# FINAL LAYOUT
+# The routed database as DEF, netlist and parasitics for sign-off, and the GDS merged with the cells'
+# layouts. The memories have no layout of their own.
+$(BUILD)/stamps/final: $(BUILD)/eco.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(FLOW_VARS))
+
+$(FINAL)/$(DESIGN_TOP).def: $(BUILD)/stamps/final
+	@mkdir -p $(FINAL)
+	$(call run_stage,final,FINAL_DIR=$(FINAL) $(PNR_RUN) flow/final.tcl)
+
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/merge_gds.py
+	$(call run_stage,gds,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
+	  -rd def_file=$(FINAL)/$(DESIGN_TOP).def -rd out=$@ -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fake.*')
+
+# CLOCKS ON THE ROUTED LAYOUT
+# Insertion delay and skew by clock at SS, TT and FF, and clock-pin slew at TT, on the flow's
+# extraction; the case run passes limits that the layout cannot meet and must fail.
+CLOCK_LIMITS := clk_core:350:80 clk_ctrl:420:80
+CLOCK_CASE_LIMITS := clk_core:200:20 clk_ctrl:420:80
+CLOCK_SLEW_LIMIT := 60
+clock_check = CLOCK_DEF=$(FINAL)/$(DESIGN_TOP).def CLOCK_SPEF=$(FINAL)/$(DESIGN_TOP).spef \
+	CLOCK_LIMITS="$(1)" CLOCK_CORNER=$(2) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(PNR_RUN) scripts/check_clocks.tcl
+
+check-clocks: $(FINAL)/$(DESIGN_TOP).def
+	@mkdir -p $(BUILD)/checks
+	@failed=0; for corner in ss tt ff; do \
+	  $(call clock_check,$(CLOCK_LIMITS),$$corner) > $(BUILD)/checks/clocks_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(clock |clk_|FAIL|clocks:)' $(BUILD)/checks/clocks_$$corner.log; done; test $$failed -eq 0
+
+check-clocks-case: $(FINAL)/$(DESIGN_TOP).def
+	@mkdir -p $(BUILD)/checks
+	@if $(call clock_check,$(CLOCK_CASE_LIMITS),ss) > $(BUILD)/checks/clocks_case.log 2>&1; then \
+	  echo "the clock check passed limits of $(CLOCK_CASE_LIMITS)"; exit 1; fi
+	@grep -E '^(FAIL|Error)' $(BUILD)/checks/clocks_case.log
+	@echo "the clock check rejected the tightened limits, as it must"
+
 # PLACED TIMING BY MODE
 $(BUILD)/stamps/timing: $(BUILD)/place.odb flow/timing.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_VARS))
@@ -150,5 +236,68 @@ check-floorplan-case:
 	@if $(call floorplan_check,tests/cases/floorplan_bad.def); then \
 	  echo "the floorplan check passed a bad layout"; exit 1; else echo "the floorplan check rejected the bad layout, as it must"; fi
 
+# SIGN-OFF
+# The whole flow to GDS, every sign-off check in every mode and corner, then the project's own checks
+# on the same layout and the routed netlist. Each own check runs even when an earlier one fails; a
+# check whose target does not exist yet fails. The RTL may change while sign-off runs, so the own
+# checks keep the built layout (-o) instead of starting the flow again.
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
+SIGNOFF_CORES := 4                     # memory, not time, bounds a whole run on the shared machine
+OWN_CHECKS := check-layout check-clocks scan-flush reset-x
+SIGNED_OFF := -o $(BUILD)/stamps/synth -o $(SYNTH_NETLIST) -o $(BUILD)/eco.odb -o $(FINAL)/$(DESIGN_TOP).def \
+	NETLIST_STAGE=eco
+
+signoff: $(FINAL)/$(DESIGN_TOP).gds
+	@echo "signoff: started $$(date -u +%H:%M:%S)"
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
+	  status=$$?; tail -60 $(BUILD)/logs/signoff.log; echo "signoff: finished $$(date -u +%H:%M:%S)"; \
+	  failed=""; test $$status -eq 0 || failed="signoff"; \
+	  for check in $(OWN_CHECKS); do \
+	    if ! $(MAKE) -s -n $$check $(SIGNED_OFF) > /dev/null 2>&1; then \
+	      echo "$$check: no such target, so it did not run"; failed="$$failed $$check"; continue; fi; \
+	    $(MAKE) -s $$check $(SIGNED_OFF) || failed="$$failed $$check"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
+
+# PICTURES
+# The routed layout drawn from its DEF, in full and at about 600 pixels wide.
+image = QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	IMAGE_DEF=$(FINAL)/$(DESIGN_TOP).def IMAGE_RESOLUTION=$(1) IMAGE_FILE=$(2) \
+	openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1
+
+layout-images: $(FINAL)/$(DESIGN_TOP).def
+	$(call image,0.15,doc/layout.png)
+	$(call image,0.53,doc/layout_small.png)
+
+# Timing, limits and clocks only, between layouts.
+signoff-iter: $(FINAL)/$(DESIGN_TOP).gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical,clocks --out build/signoff/iter
+
+# The routed layout held to the floorplan, scan and threshold targets.
+check-layout: $(FINAL)/$(DESIGN_TOP).def
+	$(call floorplan_check,$(FINAL)/$(DESIGN_TOP).def)
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# MODELS
+# The Murphi models of the protocol and of one bank's pipeline, outside CI (about seven minutes).
+model:
+	$(MAKE) -C model all
+
+# CONTINUOUS INTEGRATION
+# The test command: the function checks, the flow through global placement with its own checks, the
+# equivalence of that netlist with the RTL, the early sign-off on the placed layout, and the floorplan
+# checker's rejection of a bad layout.
+CI_OUT := build/signoff
+CI_CORES := 8
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-function
+	$(MAKE) flow-ci
+	$(MAKE) equiv EQUIV_STAGE=global
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(BUILD)/global.def --out $(CI_OUT)/ci-early
+	$(MAKE) check-floorplan-case
+
+.PHONY: model ci

@@ -105,6 +105,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and the eight chains stitched after global placement"
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = [
+  "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]",
+  "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]",
+  "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]",
+  "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]",
+  "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]",
+  "req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]", "req_data[4]", "req_data[5]",
+  "req_data[6]", "req_data[7]", "req_data[8]", "req_data[9]", "req_data[10]", "req_data[11]",
+  "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]", "req_data[16]"
+]
+reason = "every writable register field lies in the low byte of its word, so the upper write data and strobes are never read, and req_data[16:0] is reserved and ignored by the request format"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the bus answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
 # CROSSINGS
 
 [[crossing]]
