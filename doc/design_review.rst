@@ -3,7 +3,7 @@ Design review
 
 The plan was checked against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Each fault below was shown with its failing case and fixed in the plan.
-Items marked planned have not run yet.
+The runs named for F8, F11, F14 and F15 are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Items marked planned have not run yet.
      - The ``rst_ctrl_n`` synchronizer ran on ``clk_ctrl``, which stops while the phase flip-flop is reset to the closed value, so the control domain never saw its reset and its outputs stayed unknown.
      - high
      - Both synchronizers run on ``clk_core``, the synchronized control reset holds the phase open, and ``csr_phase`` is low in control reset.
-     - ``test=ctrl_reset``. Four-state reset simulation planned: first full sign-off run.
+     - ``test=ctrl_reset``, and the four-state reset simulation ``make reset-x`` (``runs/signoff_full.rst``: every control output known from cycle 5).
    * - F9
      - memory credits stalled hits
      - With ``mem_req_credit`` used up, a read that would hit was held at A because it might miss.
@@ -80,7 +80,7 @@ Items marked planned have not run yet.
      - An allocation driving an ICGx1 enable had to arrive 140 to 210 ps before the edge, leaving no margin for compare, victim choice and decode.
      - medium
      - L registers the decision and a free entry chosen a cycle earlier. The entry and its gate enable are written from W.
-     - placed timing run record in ``runs/`` (worst L-stage paths)
+     - ``runs/placed_timing.rst`` (worst L-stage paths, +99 ps and +132 ps after placement)
    * - F12
      - hit latency counted unstated stages
      - With an ingress write and an egress queue stage an unloaded hit took 7 cycles, and 9 behind two writers.
@@ -98,13 +98,13 @@ Items marked planned have not run yet.
      - With the gates' test enable held at 1 in the flow, the timer passed no clock through them, and about 6,500 flip-flops had unrepaired shift hold paths.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and the sign-off mode files set them.
-     - Shift-mode hold planned: first full sign-off run.
+     - Shift-mode hold in the complete sign-off run, ``runs/signoff_full.rst`` (+7.3 ps at FF).
    * - F15
      - supply drop could not be shown
      - 42 mW of macros is about 60 mA per rail at 0.7 V against a 21 mV limit. Fed at every strap the drop hardly shows, and a channel without straps of both nets has long rails.
      - medium
      - Straps of both nets over every channel and arm, and the tile's connection points as the only sources.
-     - IR drop planned: first full sign-off run.
+     - Static drop in the complete sign-off run, ``runs/signoff_full.rst`` (2.15% VDD, 2.12% VSS, fed at the tile's bumps).
    * - F16
      - core arithmetic left out the keep-out
      - 282 x 201 um gives 53.4%, not 53%, over the core less the keep-out.

@@ -596,6 +596,12 @@ The writer of the models had to decide these points, which the RTL follows:
 Forward progress is not guaranteed for a miss to a set whose 16 ways stay locked without a break, because newer hits to other lines of the set can keep renewing the locks.
 This needs 16 entries held on one set at once and is left as a known limit.
 
+RTL freeze
+----------
+
+The RTL is frozen at the version that passed the first complete sign-off run (the tracker at 24 entries, the model-checked rules in place).
+From here on an RTL change needs a reason from a report, a review finding or a failing test, and the change is recorded with that reason.
+
 Verification
 ------------
 
