@@ -104,7 +104,7 @@ var
   trk: array [trk_t] of trk_rec;
   drain: boolean;       -- cores send no new requests
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_way(w: way_t);
 begin
   dir[w].st := D_I;

@@ -100,7 +100,7 @@ var
   sw: pass_rec;           -- stage W
   drain: boolean;         -- no new requests
 
--- HELPERS
+-- FUNCTIONS
 function set_of(l: line_t): set_t;
 begin
   return l % NSET;
