@@ -146,3 +146,23 @@ lvs, power, ir and the function and logic checks stand on the layout before this
    figures: setup_slack_ns=0.062815 hold_slack_ns=0.007472 clock_slew_ps=42.095 clock_skew_ns=0.033589
             port_skew_ns=0.013728 router_violations=0
 
+
+Gate simulation on the final bench
+----------------------------------
+
+The ``limits`` failures above came from a bench that was being changed while the complete run
+simulated it: the synthesized netlist saw one version and the routed netlist another. With the
+final bench (commit edea28e) and the current layout, gate simulation alone
+(``signoff run signoff/dir_slice.toml --only gatesim``) passed every run on both netlists from three
+random starts and from all ones:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 377 s
+
+The structure check, run alone on the current layout with the register block's unread write-data
+bits and constant response bit listed under ``[[allow]]``, passed as well:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 63 s

@@ -34,6 +34,7 @@ On the layout with that change (commit 94c4260 as committed), only timing, limit
 | hit latency | 7 cycles | 7 (5 unloaded) | bench `test=latency` |
 | cell count | about 50,000 placed | 81,023 placed, 68,627 synthesized | sign-off `placement`, `size` |
 | DRC, LVS | no marker beyond a stock block's | 0 markers, LVS clean (DRC on 137 of 682 windows) | sign-off `drc`, `lvs` |
+| gate simulation | every run on both netlists, from random and all-ones starts | 24 of 24 passed on the final bench | sign-off `gatesim`, run of its own (commit edea28e) |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 control | 25 of 30, 19 of 20 control | sign-off `mutants` (commit edea28e) |
 
@@ -52,7 +53,6 @@ Closed:
 Open (each is a row of `signoff/pending` or a record in `runs/`):
 
 * Mutants: 25 of 30 caught, one short of the bar. Four survivors change only latency or order that the specification leaves free, and one is functionally equivalent.
-* Gate simulation: `test=limits` failed on both netlists in the complete run, which ran while the bench was being changed. It has not been repeated on the final bench.
 * `runs/signoff.csv` has not been recorded, and the complete run has not been repeated on the current layout.
 * The cell count is 62% above the plan's 50,000 at the smallest tracker the plan allows (`runs/first_synthesis.rst`).
 * The clock tree is the tree builder's, with a trunk that ends 28 um north of the band's middle, not the planned H-tree, and the memories' clock pins are 1 to 7 ps early instead of the planned 20 ps.
