@@ -325,7 +325,7 @@ Waiting requests
 A request waits when
 
 * its line equals the line or the victim line of a valid tracker entry, whatever its opcode,
-* an older request to its line is waiting,
+* an older request to its line has not completed (it is in a pass, on its way to the park store, or parked),
 * it misses and all 16 ways of its set are locked,
 * it needs a tracker entry and none is free, or
 * it needs room for a memory request or an invalidate and the egress has none.
@@ -339,11 +339,13 @@ A request that waits because all 16 ways of its set are locked waits on the lowe
 Order
 -----
 
-* Requests to one line complete in arrival order.
+* Requests to one line complete in arrival order. A request is looked up only after every older request to its line has completed, including one that is still in its pass or on its way to the park store.
 * Between requests to different lines, even of one set, the order of the passes is free, and with it the choice of victims.
 * Passes of one set never overlap in their read and write of the set.
-* Messages of one tracker entry leave in the order of its steps. Between messages of different entries and passes the order is free, except that every data-bank command of an entry is sent before it retires.
+* Messages of one tracker entry leave in the order of its steps. Otherwise the order between messages of different entries and passes is free, with the two exceptions that follow.
+* Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
 * A response is never overtaken by a later response to the same core for the same line.
+* The response and invalidate links keep no order between them, even for one core and one line. An invalidate can leave before the grant of an earlier pass to the same core, for instance when a hit's grant waits for a response credit and a later miss in the set casts the line out. The core obligations below make this safe.
 * An ack or completion is taken whenever it arrives. When it retires an entry in the cycle in which a matching request is looked up, the request either waits and wakes at once or proceeds: both are allowed.
 * Acks and completions never wait behind requests.
 
@@ -357,7 +359,9 @@ The cores, through the mesh stop, keep these rules, which the protocol relies on
 * A core with RD_S or RD_X outstanding for the line holds an invalidate or downgrade of that line until the grant has arrived, then applies it and acks.
 * A core with UPG outstanding that still holds its shared copy applies an invalidate or downgrade at once and acks. If a GNT_UPG then arrives it ends shared after a downgrade and invalid after an invalidate. A GNT_M with data installs the line modified.
 * Once that copy is invalid, the core holds further invalidates and downgrades of the line until its grant has arrived, as with RD_X outstanding.
-* A core acks dirty when it holds the line modified or its writeback buffer holds the line, and keeps that data until the data bank has taken it.
+* A core acks dirty when it holds the line modified or its writeback buffer holds the line. It keeps the line in its writeback buffer until WB_ACK arrives.
+* A core with WB or EVC outstanding for the line never holds an invalidate or downgrade of it. It acks at once, dirty after WB (the data bank takes the line from the writeback buffer) and clean after EVC.
+* A writeback that reaches its pass after such an ack finds the core no longer the owner. It is a stale writeback: its data is not written, the pass at most clears the core's vector bit, and WB_ACK frees the buffer.
 * INV leaves the core's copy invalid. DOWNGRADE leaves a shared copy, or none if the line was being written back.
 
 Errors
@@ -452,3 +456,4 @@ The control domain, the divided clock and ``csr_phase`` keep running.
 Traffic is not disturbed.
 While it is held, ``clk_ctrl`` runs at the core rate and ``csr_phase`` is low.
 After it, ``clk_ctrl`` runs divided and ``csr_phase`` rises in the cycle before each ``clk_ctrl`` edge.
+High marks the edge, and the bus takes no transfer before the first ``clk_ctrl`` edge that ``csr_phase`` marks.

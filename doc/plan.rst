@@ -137,6 +137,15 @@ A reserves one response slot and one data-bank command slot for the pass.
 L checks room for a memory request or an invalidate, and a pass without that room waits like a conflict.
 W therefore never stalls, and hits are still answered while the memory side is full.
 
+Tracker entries and the last egress slots are decided in L but taken in W, so the checks count every write that can still come.
+
+* The tracker offers each bank a free entry a cycle ahead, the lowest to bank 0 and the highest to bank 1.
+  An entry offered to a busy L stage is withheld in the next cycle, whether or not its pass takes it, and an entry that W is writing is never offered.
+  When only one entry is free it is offered to one bank only, the one whose pass reaches L next, else by turns.
+* A pass in L needs at most 2 of the 8 memory queue slots in use, because up to five other writes (both W stages now, the other bank's W and the tracker in the next cycle, and the tracker now) can come before its own.
+  The tracker's own writes keep to 5 slots in use.
+* A pass in L needs an empty invalidate queue (4 slots), because both W stages of this cycle and of the next can write it.
+
 Tracker and flows
 -----------------
 
@@ -179,7 +188,7 @@ All links into the slice are credited, so the slice's queues cannot deadlock.
 Park store and wake-up
 ----------------------
 
-A request waits when the CAM matches the line or victim line of an entry (apart from the writeback and eviction cases above), when an older request to its line is waiting, when all 16 ways of its set are locked, when no tracker entry is free, or when L finds no egress room.
+A request waits when the CAM matches the line or victim line of an entry, when an older request to its line has not completed, when all 16 ways of its set are locked, when no tracker entry is free, or when L finds no egress room.
 A waiting request moves from the ingress buffer to the park store (16 entries) and returns its ingress credit, so waiting requests cannot use up the request credits.
 While the park store is full, a request that has to wait stays in the ingress buffer.
 
@@ -187,6 +196,10 @@ Each parked request keeps its cause (the entry it matched, or the resource it la
 Its eligibility is evaluated in each cycle from the present state, such as the matched entry's valid bit, and not from a retirement pulse.
 A request that matched an entry in the cycle in which the entry retired is therefore eligible again in the next cycle.
 The arbiter takes woken requests before new ones, and among them the oldest.
+
+Requests to one line are chained in arrival order in the request pool, which holds every request from its arrival until its pass completes, parked or not.
+A request that arrives while an older one to its line is in the pool depends on it and is not dispatched before that one has completed.
+The chain covers the cycle in which the older request leaves W for the park store, which the hold in R does not.
 
 Clocks
 ------
@@ -199,7 +212,7 @@ The register block runs on ``clk_ctrl`` and the rest of the slice on ``clk_core`
 The two clocks are synchronous, so the paths between them are timed and need no synchronizer.
 A core-domain event reaches the register block as a level or a count held in the core domain.
 A register write reaches the core domain as a level, or as a pulse in the core cycle that the phase marks.
-The phase flip-flop drives ``csr_phase`` and is placed at that pin.
+``csr_phase`` has a flip-flop of its own at that pin, loaded with the phase's next value and low during control reset, so it can mark the edges while the gate's phase flip-flop is held open.
 
 Resets
 ------
