@@ -166,3 +166,40 @@ bits and constant response bit listed under ``[[allow]]``, passed as well:
 .. code-block:: text
 
    PASS  structure    7 of 7 items passed, 63 s
+
+
+Complete run on the current layout
+----------------------------------
+
+The whole sign-off command ran again, with ``--record``, on the layout of commit 413904d, rebuilt
+from the committed files (the rebuilt DEF, netlist and SPEF equal the ones before byte for byte).
+It took 43 minutes at four jobs, beside other work on the machine. Every check passed except
+mutants, still one short of the bar, and record, whose pending row was stale once the figures had
+been written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  coverage     3 of 3 items passed, 353 s
+   PASS  lvs          7 of 7 items passed, 400 s
+   PASS  gatesim      24 of 24 items passed, 1254 s
+   PASS  slack        36 of 36 items passed, 1261 s
+   PASS  routing      6 of 6 items passed, 2116 s
+   PASS  drc          3 of 3 items passed, 2444 s
+   OPEN  mutants      1 of 2 items passed, 2569 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   FAIL  record       0 of 1 items passed, 0 s
+   figures: bench_req_per_kcycle=994 bench_hit_latency_cycles=7 synth_cells=68627 power_mw=112.45
+            setup_slack_ns=0.062815 hold_slack_ns=0.007472 timed_endpoints=58482
+
+=======================  ==============================  ==========================================
+item                     before (first complete run)     now
+=======================  ==============================  ==========================================
+setup, func, SS          +62.9 ps                        +62.8 ps
+hold, func and shift FF  +7.3 ps                         +7.5 ps
+static drop              2.15% VDD, 2.12% VSS            2.15% VDD, 2.12% VSS
+gate simulation          failed (bench edited mid-run)   24 of 24
+structure                failed (allowances missing)     7 of 7
+DRC                      0 markers                       0 markers, 258 rules
+=======================  ==============================  ==========================================
