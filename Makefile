@@ -8,6 +8,9 @@ RTL_PARAMS :=
 THREADS := 8
 BUILD := build/flow
 FINAL := $(BUILD)/final
+ECO_LEVEL := $(DESIGN_TOP)_eco
+ECO_BUILD := build/eco
+ECO_FINAL := $(ECO_BUILD)/final
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -57,7 +60,8 @@ FLOW_VARS = "$(TOOL_VERSIONS)" "$(THREADS)" "$(PLATFORM_DIR)" "$(VTS)" "$(FLOW_S
 
 .PHONY: all synth floorplan place cts groute route eco final gds place-timing flow-ci check-floorplan \
 	check-floorplan-case check-clocks check-clocks-case check-layout layout-images signoff signoff-iter \
-	clean-flow FORCE
+	eco-rev check-eco-layout check-eco-layout-case check-eco-clocks check-eco-clocks-case check-eco-tree \
+	check-eco-tree-case signoff-eco-iter handoff check-handoff-case clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -166,10 +170,12 @@ $(FINAL)/$(DESIGN_TOP).def: $(BUILD)/stamps/final
 	$(call run_stage,final,FINAL_DIR=$(FINAL) $(PNR_RUN) flow/final.tcl)
 
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+merge_gds = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
+	-rd def_file=$(1) -rd out=$(2) -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fake.*'
+
 $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/merge_gds.py
-	$(call run_stage,gds,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py \
-	  -rd def_file=$(FINAL)/$(DESIGN_TOP).def -rd out=$@ -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fake.*')
+	$(call run_stage,gds,$(call merge_gds,$(FINAL)/$(DESIGN_TOP).def,$@))
 
 # CLOCKS ON THE ROUTED LAYOUT
 # Insertion delay and skew by clock at SS, TT and FF, and clock-pin slew at TT, on the flow's
@@ -248,16 +254,27 @@ OWN_CHECKS := check-layout check-clocks scan-flush reset-x
 SIGNED_OFF := -o $(BUILD)/stamps/synth -o $(SYNTH_NETLIST) -o $(BUILD)/eco.odb -o $(FINAL)/$(DESIGN_TOP).def \
 	NETLIST_STAGE=eco
 
-signoff: $(FINAL)/$(DESIGN_TOP).gds
-	@echo "signoff: started $$(date -u +%H:%M:%S)"
-	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1; \
-	  status=$$?; tail -60 $(BUILD)/logs/signoff.log; echo "signoff: finished $$(date -u +%H:%M:%S)"; \
-	  failed=""; test $$status -eq 0 || failed="signoff"; \
-	  for check in $(OWN_CHECKS); do \
-	    if ! $(MAKE) -s -n $$check $(SIGNED_OFF) > /dev/null 2>&1; then \
-	      echo "$$check: no such target, so it did not run"; failed="$$failed $$check"; continue; fi; \
-	    $(MAKE) -s $$check $(SIGNED_OFF) || failed="$$failed $$check"; \
-	  done; \
+# The ECO revision follows, with its own configuration and checks. The two whole runs go one after
+# the other, because each needs most of the machine's memory.
+ECO_OWN_CHECKS := check-eco-layout check-eco-clocks check-eco-tree
+ECO_SIGNED_OFF := $(SIGNED_OFF) -o $(ECO_BUILD)/stamps/revision -o $(ECO_FINAL)/$(ECO_LEVEL).def
+
+# Runs sign-off on one configuration ($(1)) into $(2) with its log $(3), then the own checks $(4) under
+# the make options $(5), and adds what fails to the shell's list.
+signoff_level = echo "signoff $(1): started $$(date -u +%H:%M:%S)"; \
+	signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) > $(3) 2>&1; \
+	status=$$?; tail -60 $(3); echo "signoff $(1): finished $$(date -u +%H:%M:%S)"; \
+	test $$status -eq 0 || failed="$$failed $(1)"; \
+	for check in $(4); do \
+	  if ! $(MAKE) -s -n $$check $(5) > /dev/null 2>&1; then \
+	    echo "$$check: no such target, so it did not run"; failed="$$failed $$check"; continue; fi; \
+	  $(MAKE) -s $$check $(5) || failed="$$failed $$check"; \
+	done;
+
+signoff: $(FINAL)/$(DESIGN_TOP).gds $(ECO_FINAL)/$(ECO_LEVEL).gds
+	@failed=""; \
+	  $(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/logs/signoff.log,$(OWN_CHECKS),$(SIGNED_OFF)) \
+	  $(call signoff_level,signoff/$(ECO_LEVEL).toml,build/signoff/$(ECO_LEVEL),$(ECO_BUILD)/logs/signoff.log,$(ECO_OWN_CHECKS),$(ECO_SIGNED_OFF)) \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every check passed"
 
 # PICTURES
@@ -277,6 +294,151 @@ signoff-iter: $(FINAL)/$(DESIGN_TOP).gds
 # The routed layout held to the floorplan, scan and threshold targets.
 check-layout: $(FINAL)/$(DESIGN_TOP).def
 	$(call floorplan_check,$(FINAL)/$(DESIGN_TOP).def)
+
+# ECO REVISION
+# The revision is a script on the routed base database: the data-bank pins move to the north edge and
+# their nets are routed again, under the raised mesh budgets. Its stages log into its own folder, so
+# that the base's build is only read.
+ECO_SDC_FILES := $(wildcard constraints/eco/*.sdc)
+
+define run_eco_stage
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "$(1): started $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); $(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(ECO_BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/times.txt
+endef
+
+$(ECO_BUILD)/stamps/revision: $(FINAL)/$(DESIGN_TOP).def flow/eco_revision.tcl $(FLOW_COMMON) $(ECO_SDC_FILES) FORCE
+	$(call stamp,$(FLOW_VARS))
+
+$(ECO_FINAL)/$(ECO_LEVEL).def: $(ECO_BUILD)/stamps/revision
+	@mkdir -p $(ECO_FINAL)
+	$(call run_eco_stage,revision,FLOW_DIR=$(ECO_BUILD) FLOW_SDC=constraints/eco/flow.sdc \
+	  ECO_BASE_DB=$(FINAL)/$(DESIGN_TOP).odb ECO_LEVEL=$(ECO_LEVEL) FINAL_DIR=$(ECO_FINAL) $(PNR_RUN) flow/eco_revision.tcl)
+	@grep -E '^(pins|revision|routing):' $(ECO_BUILD)/logs/revision.log
+
+$(ECO_FINAL)/$(ECO_LEVEL).gds: $(ECO_FINAL)/$(ECO_LEVEL).def scripts/merge_gds.py
+	$(call run_eco_stage,gds,$(call merge_gds,$(ECO_FINAL)/$(ECO_LEVEL).def,$@))
+
+eco-rev: $(ECO_FINAL)/$(ECO_LEVEL).gds
+
+# ECO CHECKS
+# The revision's layout is held to the floorplan targets with the data-bank pins on the north edge, and
+# the base layout, whose pins are on the east edge, must fail that check.
+ECO_PIN_SIDES := bottom {req_* rsp_* inv_* ack_*} left {mem_*} top {dbk_* clk rst_* csr_* scan_* test_mode}
+ECO_PIN_ORDER := dbk_cmd_valid $(foreach bit,$(shell seq 23 -1 0),dbk_cmd_data[$(bit)])
+eco_layout_check = $(call floorplan_check,$(1)) --limits signoff/$(ECO_LEVEL).limits.toml \
+	--set 'pin_sides=$(ECO_PIN_SIDES)' --pin-order $(ECO_PIN_ORDER)
+
+check-eco-layout: $(ECO_FINAL)/$(ECO_LEVEL).def
+	$(call eco_layout_check,$<)
+
+check-eco-layout-case: $(FINAL)/$(DESIGN_TOP).def
+	@if $(call eco_layout_check,$<); then \
+	  echo "the revision's layout check passed the base layout"; exit 1; \
+	else echo "the revision's layout check rejected the base layout, as it must"; fi
+
+# Insertion delay, skew and clock-pin slew as for the base, on the revision's layout.
+eco_clock_check = CLOCK_DEF=$(ECO_FINAL)/$(ECO_LEVEL).def CLOCK_SPEF=$(ECO_FINAL)/$(ECO_LEVEL).spef \
+	CLOCK_LIMITS="$(1)" CLOCK_CORNER=$(2) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(PNR_RUN) scripts/check_clocks.tcl
+
+check-eco-clocks: $(ECO_FINAL)/$(ECO_LEVEL).def
+	@mkdir -p $(ECO_BUILD)/checks
+	@failed=0; for corner in ss tt ff; do \
+	  $(call eco_clock_check,$(CLOCK_LIMITS),$$corner) > $(ECO_BUILD)/checks/clocks_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(clock |clk_|FAIL|clocks:)' $(ECO_BUILD)/checks/clocks_$$corner.log; done; test $$failed -eq 0
+
+check-eco-clocks-case: $(ECO_FINAL)/$(ECO_LEVEL).def
+	@mkdir -p $(ECO_BUILD)/checks
+	@if $(call eco_clock_check,$(CLOCK_CASE_LIMITS),ss) > $(ECO_BUILD)/checks/clocks_case.log 2>&1; then \
+	  echo "the clock check passed limits of $(CLOCK_CASE_LIMITS)"; exit 1; fi
+	@grep -E '^(FAIL|Error)' $(ECO_BUILD)/checks/clocks_case.log
+	@echo "the clock check rejected the tightened limits, as it must"
+
+# The revision's clock tree against the base's, cell for cell and sink for sink, and its added and
+# moved standard cells against 2% of the base's. The case pair differs in a clock buffer's place, a
+# register's leaf and an added cell.
+MACRO_MASTERS := $(basename $(notdir $(MACRO_LEFS)))
+CLOCK_PORT := $(shell sed -n 's/^set clock_port *\([^ ]*\).*/\1/p' flow/settings.tcl)
+tree_compare = python3 scripts/compare_clock_tree.py $(1) $(2) --clock-port $(CLOCK_PORT) --macros $(MACRO_MASTERS) \
+	--max-changed-pct 2.0
+
+check-eco-tree: $(FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(ECO_LEVEL).def
+	$(call tree_compare,$(FINAL)/$(DESIGN_TOP).def,$(ECO_FINAL)/$(ECO_LEVEL).def)
+
+check-eco-tree-case:
+	@$(call tree_compare,tests/cases/clock_tree_base.def,tests/cases/clock_tree_base.def) > /dev/null || \
+	  { echo "the comparison failed a layout against itself"; exit 1; }
+	@if $(call tree_compare,tests/cases/clock_tree_base.def,tests/cases/clock_tree_changed.def); then \
+	  echo "the comparison passed a changed clock tree"; exit 1; \
+	else echo "the comparison rejected the changed clock tree, as it must"; fi
+
+# Timing, limits, clocks and the frozen parts only, between revisions.
+signoff-eco-iter: $(ECO_FINAL)/$(ECO_LEVEL).gds
+	signoff run signoff/$(ECO_LEVEL).toml -j $(SIGNOFF_CORES) --only slack,electrical,clocks,frozen,placement,routing \
+	  --out build/signoff/eco_iter
+
+# HAND-OFF VIEWS
+# Each revision's views are built from its final layout into a folder of its own: the GDS, an abstract,
+# timing models at SS and FF, the routed netlist, its parasitics and one constraint file for each mode.
+# Each timing model is written in a session of its own, from the functional mode.
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+
+# $(1) level, $(2) folder of its final layout, $(3) its constraint folder, $(4) its sign-off configuration
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(2)/$(1).def
+	@mkdir -p $$(@D)
+	cp $(2)/$(1).v $$@
+
+$(HANDOFF)/$(1)/$(1).spef: $(2)/$(1).def
+	@mkdir -p $$(@D)
+	cp $(2)/$(1).spef $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).def flow/handoff_abstract.tcl scripts/abstract_lef.py $(4)
+	@mkdir -p $$(@D)/logs
+	HANDOFF_DB=$(2)/$(1).odb HANDOFF_OUT=$$@.raw $(PNR_RUN) flow/handoff_abstract.tcl > $$(@D)/logs/abstract.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/abstract.log; exit 1; }
+	python3 scripts/abstract_lef.py $$@.raw $$@ --config $(4)
+	@rm $$@.raw
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/$(1).def flow/handoff_sdc.tcl $(3)/%.sdc $(SDC_FILES)
+	@mkdir -p $$(@D)/logs
+	FLOW_DIR=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/$(1).odb HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_SDC=$(3)/$$*.sdc \
+	  HANDOFF_OUT=$$@ $(PNR_RUN) flow/handoff_sdc.tcl > $$(@D)/logs/sdc_$$*.log 2>&1 || { tail -20 $$(@D)/logs/sdc_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_ss.lib: MODEL_LIBS = $(SLOW_LIBS)
+$(HANDOFF)/$(1)/$(1)_ff.lib: MODEL_LIBS = $(FAST_LIBS)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1).def flow/handoff_model.tcl $(3)/func.sdc $(SDC_FILES)
+	@mkdir -p $$(@D)/logs
+	MODEL_LIBS="$$(MODEL_LIBS)" HANDOFF_DB=$(2)/$(1).odb HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_SDC=$(3)/func.sdc \
+	  HANDOFF_LIBRARY=$(1)_$$* HANDOFF_OUT=$$@ $(PNR_RUN) flow/handoff_model.tcl > $$(@D)/logs/model_$$*.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/model_$$*.log; exit 1; }
+
+$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _ff.lib .v .spef $(HANDOFF_MODES:%=_%.sdc))
+endef
+
+$(eval $(call handoff_level,$(DESIGN_TOP),$(FINAL),constraints,$(SIGNOFF_CONFIG)))
+$(eval $(call handoff_level,$(ECO_LEVEL),$(ECO_FINAL),constraints/eco,signoff/$(ECO_LEVEL).toml))
+
+handoff_check = python3 scripts/check_handoff.py $(1) --lef $(filter %.lef,$(1)) --netlist $(filter %.v,$(1)) \
+	--top $(DESIGN_TOP)
+
+handoff: $($(DESIGN_TOP)_VIEWS) $($(ECO_LEVEL)_VIEWS)
+	@failed=""; $(foreach level,$(DESIGN_TOP) $(ECO_LEVEL),echo "$(level):"; \
+	  $(call handoff_check,$($(level)_VIEWS)) || failed="$$failed $(level)";) \
+	  if [ -n "$$failed" ]; then echo "handoff: failed:$$failed"; exit 1; fi
+
+# A pair whose abstract lacks two ports and has one of its own, and a model that does not exist.
+check-handoff-case:
+	@if python3 scripts/check_handoff.py tests/cases/handoff_ports.lef tests/cases/handoff_ports.v \
+	    $(HANDOFF)/case/missing.lib --lef tests/cases/handoff_ports.lef --netlist tests/cases/handoff_ports.v \
+	    --top port_case; then echo "the hand-off check passed bad views"; exit 1; \
+	else echo "the hand-off check rejected the bad views, as it must"; fi
 
 clean-flow:
 	rm -rf $(BUILD)

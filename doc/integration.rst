@@ -47,6 +47,28 @@ In the ECO revision the data-bank pins are on the north edge east of the centre 
 Exact pin layers and positions are in the LEF of each revision.
 Each mesh-stop and memory-side pin has a flip-flop next to it and no logic in front of it.
 
+Data-bank pins in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We place the 25 pins in the data bank's order, west to east: ``dbk_cmd_valid`` first, then ``dbk_cmd_data[23]`` down to ``dbk_cmd_data[0]``.
+They are on M5 with the shape of the other north pins (0.024 x 0.084 um), at a pitch of 0.096 um, which is two M5 tracks and the pitch of most other north pins.
+The first pin starts 1 um east of the centre column, whose east edge is the west edge of bank 1's quads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - centre in the die (um)
+   * - ``dbk_cmd_valid``
+     - x = 194.316, y = 215.958
+   * - ``dbk_cmd_data[23 - n]``
+     - x = 194.412 + 0.096 n
+   * - ``dbk_cmd_data[0]``
+     - x = 196.620
+
+The pins lie over the north-west corner of the NE quad, about 110 um north of the data-bank command registers.
+Their output buffers stay where the base revision placed them, on the east arm, so each pin wire runs up to 200 um.
+
 Clocks
 ------
 
@@ -132,30 +154,42 @@ Input and output delays are external delays measured from the mean clock arrival
      - 890 / 890
 
 The scan pins are timed only in the shift mode.
+In the functional mode they are held static, and inside the slice both revisions time them with the base's 400 / 420 ps, because the tile's test controller is not re-budgeted with the mesh stop.
 The reset inputs are asynchronous and carry no budget.
 
 Hand-off views
 --------------
 
-Both ``dir_slice`` and ``dir_slice_eco`` are delivered with the same set of views, built by the Makefile from the routed database.
+Both ``dir_slice`` and ``dir_slice_eco`` are delivered with the same set of views.
+``make handoff`` builds them from each revision's final layout into ``build/handoff/LEVEL/`` and checks that every view exists and is not empty, and that the abstract's signal pins are exactly the netlist's ports.
+The cell name is ``dir_slice`` in every view of both revisions, so either revision drops into the same place in the tile.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 25 75
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - full layout with the standard cells and macros merged in
-   * - LEF
-     - abstract with pin shapes, routing obstructions on M1 to M7 (the keep-out included), and the supply pins at the M9 connection points
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
+   * - ``LEVEL.gds``
+     - full layout with the standard cells merged in; the memories are left as empty cells
+   * - ``LEVEL.lef``
+     - abstract with the signal pin shapes, obstructions over the whole die on M1 to M8 (the keep-out included), and the supply pins
+   * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
+     - timing model of the block in the ``func`` mode at SS and at FF, each written alone
+   * - ``LEVEL.v``
      - Verilog netlist after routing, with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - one constraint file per mode, ``func`` and ``shift``
+   * - ``LEVEL.spef``
+     - extracted parasitics of the routed block, one file for both corners
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as sign-off reads them, written out in full
 
-The ECO revision is also delivered as the script that produces it from the base database.
+The supply pins of the abstract are the 24 connection points listed in the Pujili-DIR specification, section Supply connection points: for each bump, 16 um of the M9 strap of its net under the pad.
+The rest of each M9 strap is an obstruction, so the tile's grid can only connect at these points.
+
+The timing models contain the clock tree's delay from ``clk`` to the registers.
+They leave out the driving cells of our constraints and our 5% derates, because the tile applies its own.
+The data-bank command's clock-to-output grows from the base to the ECO revision with its longer pin wires.
+
+The port delays in the written SDC count from one register clock pin near the mean clock arrival (``-reference_pin``), as in our sign-off, so they hold for the netlist of the same revision only.
+
+The ECO revision is also delivered as the script that produces it from the base database (``flow/eco_revision.tcl``).

@@ -26,4 +26,5 @@ leaf twins and scan-out buffers      final   +49.1     0         +8.4       0   
 complete sign-off                    final   +62.9     0         +7.3       0          0    35,373      ``signoff_full.rst``
 chains end on reset registers        final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
 same layout, complete sign-off       final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
+ECO revision, complete sign-off      final   +62.8     0         +7.5       0          0    35,335      ``eco_revision.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================

@@ -317,6 +317,25 @@ def check_pins(report, design, settings):
         report.add("clock pin", False, "not placed")
 
 
+def check_pin_order(report, design, names):
+    """The named pins lie on one edge in the given order, west to east or south to north."""
+    die = design["die"]
+    placed = [design["pins"].get(name, {}).get("placed") for name in names]
+    if None in placed:
+        report.add("pin order", False, f"{names[placed.index(None)]} is missing or unplaced")
+        return
+    edges = set()
+    for x, y in placed:
+        distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
+        edges.add(min(distances, key=distances.get))
+    along = [point[0] if edges <= {"top", "bottom"} else point[1] for point in placed]
+    ordered = all(first < second for first, second in zip(along, along[1:]))
+    pitches = sorted({round(second - first, 3) for first, second in zip(along, along[1:])})
+    report.add("pin order", len(edges) == 1 and ordered,
+               f"{len(names)} pins from {names[0]} to {names[-1]} on {'/'.join(sorted(edges))}, "
+               f"{'in order' if ordered else 'out of order'}, pitch {', '.join(f'{pitch:g}' for pitch in pitches)} um")
+
+
 def check_macros(report, design, settings, sizes):
     die = design["die"]
     middle = (die[1] + die[3]) / 2
@@ -423,6 +442,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override one setting")
+    parser.add_argument("--pin-order", nargs="+", default=[], metavar="PORT",
+                        help="ports that must lie on one edge in this order, west to east or south to north")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings, arguments.set)
@@ -442,6 +463,8 @@ def main():
     top = check_layers(report, design, settings, limits)
     check_keepout(report, design, sizes, keepout, top)
     check_pins(report, design, settings)
+    if arguments.pin_order:
+        check_pin_order(report, design, arguments.pin_order)
     check_macros(report, design, settings, sizes)
     check_chains(report, design, settings)
     check_thresholds(report, design, settings, classes)
