@@ -111,3 +111,42 @@ The runs named for F8, F11, F14 and F15 are recorded in ``runs/``.
      - low
      - The core is derived from the first synthesis by the stated definition.
      - ``scripts/check_floorplan.py`` (utilization)
+
+Second review
+-------------
+
+After the RTL freeze the plan was read again against the requirements, with five more cases worked through it.
+Three of them held for the plan's text and are listed below.
+In each the RTL already had the rule that the plan left out, so the plan was fixed and the RTL was not changed.
+Each case below was seen to fail once with its rule broken in the RTL, by a patch in ``tests/faults/`` that the sign-off command's faults check plants in a copy of the project.
+The other two did not hold, because the interface specification's core obligations already covered them: a core writeback that crosses an invalidate (the core acks dirty from its writeback buffer, and the late writeback is stale) and an invalidate that overtakes a hit's grant (the core holds the invalidate until its grant arrives).
+Both now have bench cases too (``wb_crosses_inv`` and ``inv_passes_hit_response`` in ``test=castout``), and the specification states the order between the response and invalidate links and the order of data-bank commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 33 7 24 17
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F17
+     - last tracker entry and egress slots granted twice
+     - Only entry 7 is free. Miss P chooses it in L and writes it in W a cycle later, while miss Q of another set is in L and still sees entry 7 free. Both banks can also choose it in one cycle, and two passes can take the last memory or invalidate slot, which W cannot refuse.
+     - high
+     - The plan now states the reservation rules: an entry offered to a busy L stage is withheld in the next cycle, a last free entry goes to one bank, and the room checks count every write of this and the next cycle.
+     - ``test=limits`` (``last_entry_both_banks``, ``mem_queue_last_slot``, ``inv_queue_last_slot``, ``tracker_back_to_back_misses``)
+   * - F18
+     - same-line order broken while the older request parks
+     - Eviction E matches an entry in R in the cycle in which the entry retires, waits in L and is in W on its way to the park store when read D of the same line reads in R. D no longer matches the entry and E is not yet parked, so D hits first and E then clears a bit that D relies on.
+     - high
+     - The plan now states that the request pool chains requests to one line in arrival order from arrival to completion, so D is not dispatched before E completes. From one core the sequence also breaks a core obligation, so the case uses two cores.
+     - ``test=same_set`` (``order_while_parking``)
+   * - F19
+     - ``csr_phase`` and the gate enable drawn from one flip-flop
+     - The plan had the phase flip-flop drive ``csr_phase`` and held it at the gate-open value in control reset, while ``csr_phase`` must be low then. With low as the mark, a tile that takes high as the mark drives the bus one core cycle off and has 1,111 ps in place of 2,222 ps, which sign-off does not see.
+     - medium
+     - ``csr_phase`` has its own flip-flop, low in control reset. High marks the edge, and the bus takes no transfer before the first marked edge.
+     - ``test=ctrl_reset`` (``phase_marks_edges``), ``make reset-x``

@@ -342,8 +342,9 @@ Order
 * Requests to one line complete in arrival order. A request is looked up only after every older request to its line has completed, including one that is still in its pass or on its way to the park store.
 * Between requests to different lines, even of one set, the order of the passes is free, and with it the choice of victims.
 * Passes of one set never overlap in their read and write of the set.
-* Messages of one tracker entry leave in the order of its steps. Otherwise the order between messages of different entries and passes is free, with the two exceptions that follow.
+* Messages of one tracker entry leave in the order of its steps. Otherwise the order between messages of different entries and passes is free, with the exceptions that follow.
 * Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
+* An answer of a tracker entry leaves only after every data-bank command of the entry has been sent, and a WB_ACK only after its pass's ``WR_CORE``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
 * A response is never overtaken by a later response to the same core for the same line.
 * The response and invalidate links keep no order between them, even for one core and one line. An invalidate can leave before the grant of an earlier pass to the same core, for instance when a hit's grant waits for a response credit and a later miss in the set casts the line out. The core obligations below make this safe.
 * An ack or completion is taken whenever it arrives. When it retires an entry in the cycle in which a matching request is looked up, the request either waits and wakes at once or proceeds: both are allowed.
@@ -356,7 +357,7 @@ The cores, through the mesh stop, keep these rules, which the protocol relies on
 
 * A core has at most one request outstanding for a line. After WB or EVC it waits for WB_ACK before it sends another request for that line.
 * A core answers every invalidate it receives with one ack.
-* A core with RD_S or RD_X outstanding for the line holds an invalidate or downgrade of that line until the grant has arrived, then applies it and acks.
+* A core with RD_S or RD_X outstanding for the line holds an invalidate or downgrade of that line until the grant and the line's data have arrived, then applies it and acks.
 * A core with UPG outstanding that still holds its shared copy applies an invalidate or downgrade at once and acks. If a GNT_UPG then arrives it ends shared after a downgrade and invalid after an invalidate. A GNT_M with data installs the line modified.
 * Once that copy is invalid, the core holds further invalidates and downgrades of the line until its grant has arrived, as with RD_X outstanding.
 * A core acks dirty when it holds the line modified or its writeback buffer holds the line. It keeps the line in its writeback buffer until WB_ACK arrives.

@@ -133,3 +133,33 @@ scheme = "synchroniser"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each taken through a two-stage synchronizer on clk"
+
+# PLANTED FAULTS
+# Each breaks the rule that one of the bench's directed cases checks, and that case's run must fail.
+[[fault]]
+patch = "tests/faults/stale_wb_writes_bank.patch"
+fails = "bench:run/test=castout"
+
+[[fault]]
+patch = "tests/faults/core_acks_early.patch"
+fails = "bench:run/test=castout"
+
+[[fault]]
+patch = "tests/faults/free_entry_reoffered.patch"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "tests/faults/mem_pass_room_loose.patch"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "tests/faults/inv_pass_room_loose.patch"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "tests/faults/arrival_no_dependency.patch"
+fails = "bench:run/test=same_set"
+
+[[fault]]
+patch = "tests/faults/csr_phase_inverted.patch"
+fails = "bench:run/test=ctrl_reset"
