@@ -1,7 +1,7 @@
 Pujili-DIR integration notes
 ============================
 
-The directory slice ``dir_slice`` is a flat hard block of about 282 x 201 um core in ASAP7, with 18 SRAM macros inside.
+The directory slice ``dir_slice`` is a flat hard block in ASAP7, with a die of 300.3 x 216.0 um (core 296.0 x 211.7 um) and 18 SRAM macros inside.
 It connects to the mesh stop on the south edge, the memory side on the west edge, the data bank on the east edge and the tile's control and test signals on the north edge.
 The ECO revision ``dir_slice_eco`` is identical except for its mesh-stop budgets and the data-bank command pins, which move to the north edge.
 Messages, credits and registers are defined in the interface specification.

@@ -203,3 +203,36 @@ gate simulation          failed (bench edited mid-run)   24 of 24
 structure                failed (allowances missing)     7 of 7
 DRC                      0 markers                       0 markers, 258 rules
 =======================  ==============================  ==========================================
+
+
+SIGNOFF PASS with the new bench cases
+-------------------------------------
+
+``make signoff`` ran on commit 9a9f7b8, whose bench adds the directed cases of the second plan review
+and a case for the tracker's answer mark, and whose configuration lists seven planted faults. The
+layout is the same as above (the flow found every stage's inputs unchanged and only merged the GDS
+again). The base revision's run ended in SIGNOFF PASS after 66 minutes at four jobs, and its own
+checks passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 737 s
+   PASS  gatesim      24 of 24 items passed, 2071 s
+   PASS  drc          3 of 3 items passed, 3402 s
+   PASS  mutants      2 of 2 items passed, 3511 s
+   PASS  faults       7 of 7 items passed, 450 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dir_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   clk_core  ss      13285      20     219.2     254.3     230.8      -1.3      35.1      64.9
+   SCAN FLUSH PASS: 8 chains shift 512 bits end to end
+   RESET-X PASS: rtl netlist
+
+=======================  ==============================  ==========================================
+item                     before                          now
+=======================  ==============================  ==========================================
+mutants, all modules     25 of 30 (bar 26)               26 of 30 (the answer mark is caught)
+mutants, control         19 of 20                        19 of 20
+branch coverage          99.1%                           99.4%
+planted faults           none listed                     7 of 7 caught by their cases
+verdict                  FAIL (record), OPEN (mutants)   PASS
+=======================  ==============================  ==========================================
