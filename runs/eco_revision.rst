@@ -144,3 +144,30 @@ clock-to-output of the SS model rose from about 600 ps in the base to about 710 
 (``dbk_cmd_data[9]``, smallest load and slew), with the longer pin wires. ``make check-handoff-case``
 rejected an abstract that lacks two ports and a missing model, as it must.
 
+
+
+SIGNOFF PASS with the new bench cases
+-------------------------------------
+
+``make signoff`` on commit 9a9f7b8 ran the ECO revision's configuration after the base's, on the same
+revision layout (its stage found its inputs unchanged). It ended in SIGNOFF PASS after 60 minutes at
+four jobs, and the revision's own checks passed:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 426 s
+   PASS  slack        36 of 36 items passed, 1305 s
+   PASS  drc          3 of 3 items passed, 3531 s
+   PASS  mutants      2 of 2 items passed, 3605 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dir_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  pin order           25 pins from dbk_cmd_valid to dbk_cmd_data[0] on top, in order, pitch 0.096 um
+   PASS  clock cells: 712 in the base (66 gates), 0 missing, 0 added, 0 with another master or place
+   PASS  clock sinks: 13267 in the base, 0 lost, 0 gained, 0 on another leaf
+   PASS  standard cells: 0 added and 0 moved of 80966, 0.00% against 2.0%; 23 resized, 0 removed, 0 macros moved
+
+Setup is +62.8 ps at SS and hold +7.5 ps at FF, as in the base, since the worst paths are inside the
+block. The frozen check found no change to ports, logic, clock tree, placement, pins or outline beyond
+the data-bank pins, and counts 23 resized cells and 27 rerouted nets. The planted faults are listed
+in the base's configuration only, because both revisions share the RTL and the bench.

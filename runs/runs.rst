@@ -27,4 +27,6 @@ complete sign-off                    final   +62.9     0         +7.3       0   
 chains end on reset registers        final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
 same layout, complete sign-off       final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
 ECO revision, complete sign-off      final   +62.8     0         +7.5       0          0    35,335      ``eco_revision.rst``
+same layout, new bench cases         final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
+ECO revision, new bench cases        final   +62.8     0         +7.5       0          0    35,335      ``eco_revision.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
