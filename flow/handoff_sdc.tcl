@@ -6,7 +6,7 @@ foreach corner {ss ff} {
 }
 
 # The mode file is read as sign-off reads it, after the tree, so that the port delays count from the
-# register nearest the mean clock arrival. The written file needs neither the helper nor the other
+# register nearest the mean clock arrival. The written file needs neither the sign-off procedures nor the other
 # constraint files.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
