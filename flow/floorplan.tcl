@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CORE SIZE
-# The core holds the cells and macros of the netlist at the set utilization, plus the keep-out.
+# The core is the fixed outline of the settings; the utilization that the netlist reaches in it is
+# reported here and checked after placement.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,7 +19,6 @@ foreach inst [$block getInsts] {
 }
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set keepout_area [expr {($keepout_x2 - $keepout_x1) * ($keepout_y2 - $keepout_y1)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization + $keepout_area}]
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
@@ -26,11 +26,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+foreach {size pitch what} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+    set steps [expr {$size / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "$what $size um is not a whole number of steps of $pitch um"
+    }
+}
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
 puts [format "core size: cells %.1f um2, macros %.1f um2, keep-out %.1f um2" $cell_area $macro_area $keepout_area]
-puts [format "core size: %.1f um2 at %.2f utilization gives %.3f x %.3f um (%.3f um2)" \
-    $core_area $core_utilization $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "core size: fixed %.3f x %.3f um, starting utilization %.1f%% (planned %.0f%%)" \
+    $core_width $core_height [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -7,7 +7,11 @@ set slvt_share_max 0.32               ;# of the placed cells
 # FLOORPLAN
 set site_name asap7sc7p5t
 set core_aspect 1.4                   ;# width over height
-set core_utilization 0.53             ;# cells and macros over the core less the keep-out
+# The outline is fixed: the core that the 1.4:1 aspect at 53% starting utilization gave for the frozen
+# netlist (5,482 sites by 784 rows), which the tile reserves for the slice. The floorplan no longer
+# sizes the core from the netlist; it reports the utilization that the netlist reaches in it.
+set core_size {296.028 211.68}        ;# um, width and height
+set core_utilization 0.53             ;# cells and macros over the core less the keep-out, at the start
 set utilization_growth 0.08           ;# scan, taps and repair after sizing
 set core_margin 2.16                  ;# core to die, um
 set keepout {150 135 170 155}         ;# monitor site in core coordinates, um

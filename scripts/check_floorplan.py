@@ -261,6 +261,10 @@ def check_utilization(report, design, settings, sizes, classes, core, keepout):
     wanted = float(settings["core_aspect"])
     report.add("core aspect", abs(aspect - wanted) <= 0.01 * wanted,
                f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {aspect:.3f}:1 against {wanted}:1")
+    fixed = [float(value) for value in settings["core_size"].split()]
+    size = (core[2] - core[0], core[3] - core[1])
+    report.add("fixed outline", all(abs(a - b) < 0.001 for a, b in zip(size, fixed)),
+               f"core {size[0]:.3f} x {size[1]:.3f} um against the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
 
 
 def check_thresholds(report, design, settings, classes):
