@@ -380,8 +380,8 @@ signoff-eco-iter: $(ECO_FINAL)/$(ECO_LEVEL).gds
 
 # HAND-OFF VIEWS
 # Each revision's views are built from its final layout into a folder of its own: the GDS, an abstract,
-# timing models at SS and FF, the routed netlist, its parasitics and one constraint file for each mode.
-# Each timing model is written in a session of its own, from the functional mode.
+# timing models at SS and FF for each mode, the routed netlist, its parasitics and one constraint file
+# for each mode. Each timing model is written in a session of its own.
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 
@@ -411,15 +411,21 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/$(1).def flow/handoff_sdc.tcl $(3)/%.sdc $(SDC_
 	FLOW_DIR=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/$(1).odb HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_SDC=$(3)/$$*.sdc \
 	  HANDOFF_OUT=$$@ $(PNR_RUN) flow/handoff_sdc.tcl > $$(@D)/logs/sdc_$$*.log 2>&1 || { tail -20 $$(@D)/logs/sdc_$$*.log; exit 1; }
 
-$(HANDOFF)/$(1)/$(1)_ss.lib: MODEL_LIBS = $(SLOW_LIBS)
-$(HANDOFF)/$(1)/$(1)_ff.lib: MODEL_LIBS = $(FAST_LIBS)
-$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1).def flow/handoff_model.tcl $(3)/func.sdc $(SDC_FILES)
-	@mkdir -p $$(@D)/logs
-	MODEL_LIBS="$$(MODEL_LIBS)" HANDOFF_DB=$(2)/$(1).odb HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_SDC=$(3)/func.sdc \
-	  HANDOFF_LIBRARY=$(1)_$$* HANDOFF_OUT=$$@ $(PNR_RUN) flow/handoff_model.tcl > $$(@D)/logs/model_$$*.log 2>&1 \
-	  || { tail -20 $$(@D)/logs/model_$$*.log; exit 1; }
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_model,$(1),$(2),$(3),$(mode),$(corner)))))
 
-$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _ff.lib .v .spef $(HANDOFF_MODES:%=_%.sdc))
+$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_MODES:%=_%.sdc) \
+	$(foreach mode,$(HANDOFF_MODES),_$(mode)_ss.lib _$(mode)_ff.lib))
+endef
+
+# One timing model: $(1) level, $(2) folder of its final layout, $(3) its constraint folder, $(4) mode,
+# $(5) corner
+define handoff_model
+$(HANDOFF)/$(1)/$(1)_$(4)_$(5).lib: $(2)/$(1).def flow/handoff_model.tcl $(3)/$(4).sdc $(SDC_FILES)
+	@mkdir -p $$(@D)/logs
+	MODEL_LIBS="$(if $(filter ss,$(5)),$(SLOW_LIBS),$(FAST_LIBS))" HANDOFF_DB=$(2)/$(1).odb \
+	  HANDOFF_SPEF=$(2)/$(1).spef HANDOFF_SDC=$(3)/$(4).sdc HANDOFF_LIBRARY=$(1)_$(4)_$(5) HANDOFF_OUT=$$@ \
+	  $(PNR_RUN) flow/handoff_model.tcl > $$(@D)/logs/model_$(4)_$(5).log 2>&1 \
+	  || { tail -20 $$(@D)/logs/model_$(4)_$(5).log; exit 1; }
 endef
 
 $(eval $(call handoff_level,$(DESIGN_TOP),$(FINAL),constraints,$(SIGNOFF_CONFIG)))
