@@ -194,6 +194,7 @@ Credits
 -------
 
 Every link except the data-bank command is credited.
+The data bank takes one command in every cycle. The slice queues up to 16 commands, and a bank starts a pass only while the commands queued, those that passes in R, L and W may still add and one that the tracker writes in that cycle number at most 13, so the queue never overflows. Under sustained hits of both banks with tracker commands in the same cycles, a command can therefore wait in the queue for up to 13 cycles.
 A credit signal high for one cycle passes one credit.
 A sender never sends without a credit, and the receiver's behaviour is undefined if it does.
 
@@ -330,11 +331,28 @@ A request waits when
 * it needs a tracker entry and none is free, or
 * it needs room for a memory request or an invalidate and the egress has none.
 
+A pass that needs the memory link (a miss) has room while at most two requests wait in the slice's memory queue of 8 places, and a pass that sends an invalidate has room while no invalidate waits.
+So with the memory side withholding its credits, misses of one bank that come one at a time proceed until three READs wait in the slice, and the next miss waits.
+Each credit then returned sends one READ and lets one more waiting miss proceed.
+
 A waiting request moves to the park store (16 entries) and returns its ingress credit.
 While the park store is full it stays in the ingress buffer.
 It becomes eligible again as soon as its cause has gone and is looked up again with no limit on the number of tries.
 A request that waits on an entry is eligible once that entry is invalid or holds another line and victim line, so an entry that retires and is allocated again in the next cycle does not hold it.
-A request that waits because all 16 ways of its set are locked waits on the lowest-numbered entry that locks a way of the set, and is eligible once that entry has been seen invalid.
+
+Locked sets
+~~~~~~~~~~~
+
+A read miss that finds every way of its set locked takes its bank's reservation of the set, or waits for the reservation if the bank holds it for another set.
+Each bank has one reservation, and the miss holds it until its pass proceeds.
+
+* While the set is reserved, no other request to it takes a tracker entry or a way. Requests that need no entry (a plain hit, WB, EVC) are not held.
+* While the holder waits for a tracker entry or egress room, no other request that needs an entry proceeds in either bank, except a pass that was already in L when that wait began, and a single free entry is offered to the holder's bank.
+* The holder is looked up again, with a free way, within 8 cycles after the first of the entries that locked its set retires, plus one cycle for each cycle in which its bank cannot start a pass for want of response or data-bank room or the pass holds in R.
+* A request held by a reservation is eligible again once the reservation is free or has passed to another holder. Such requests and the holder are taken before new requests of their bank.
+
+So the locks of a reserved set drain, because their entries wait only for acks, completions and egress credits, and none of these waits on a request that has not passed.
+A core reset clears both reservations.
 
 Order
 -----
@@ -343,6 +361,7 @@ Order
 * Between requests to different lines, even of one set, the order of the passes is free, and with it the choice of victims.
 * Passes of one set never overlap in their read and write of the set.
 * Messages of one tracker entry leave in the order of its steps. Otherwise the order between messages of different entries and passes is free, with the exceptions that follow.
+* The tracker takes its entries' memory WRITEs in turn by entry number: after the WRITE of entry p, the next WRITE taken is that of the lowest-numbered waiting entry above p, wrapping round to entry 0. So after an entry's ``RD_MEM`` has been sent, at most ``TRK_ENTRIES`` + 7 other WRITEs leave before its own. Its responses and data-bank commands are taken in turn in the same way.
 * Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
 * An answer of a tracker entry leaves only after every data-bank command of the entry has been sent, and a WB_ACK only after its pass's ``WR_CORE``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
 * A response is never overtaken by a later response to the same core for the same line.

@@ -6,7 +6,7 @@ The chip has 32 slices over 16 MB of LLC, so a slice tracks 512 KB, which is 8,1
 For each line the slice keeps the tag, the MESI state and a 32-bit core-valid vector.
 The line data is held by the data bank next to the slice, and the slice tells the data bank which set and way to use with a 24-bit command.
 
-We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 50,000 placed cells.
+We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 81,000 placed cells (see Budgets, Cell count).
 A second revision (``dir_slice_eco``) changes only I/O timing and the data-bank pin edge, and is made by an ECO on the routed database.
 
 Messages, credits, states, lookup outcomes, ordering rules, registers and resets as seen at the ports are defined in the interface specification.
@@ -95,7 +95,7 @@ Units
      - divided clock, reset synchronizers, wrappers ``dir_clock_gate`` and ``dir_sync``
 
 ``TRK_ENTRIES`` may be set from 24 to 40 and was planned at 32.
-It was fixed after the first synthesis at the value that comes nearest 50,000 placed cells, which is 24, the bottom of the range (the first synthesis record in ``runs/`` gives the counts).
+It was fixed after the first synthesis at 24, the bottom of the range, because the requirements' estimate of 50,000 placed cells lies below every allowed size (the first synthesis record in ``runs/`` gives the counts).
 
 Bank pipeline
 -------------
@@ -188,7 +188,7 @@ All links into the slice are credited, so the slice's queues cannot deadlock.
 Park store and wake-up
 ----------------------
 
-A request waits when the CAM matches the line or victim line of an entry, when an older request to its line has not completed, when all 16 ways of its set are locked, when no tracker entry is free, or when L finds no egress room.
+A request waits when the CAM matches the line or victim line of an entry, when an older request to its line has not completed, when all 16 ways of its set are locked, when a set reservation holds it back, when no tracker entry is free, or when L finds no egress room.
 A waiting request moves from the ingress buffer to the park store (16 entries) and returns its ingress credit, so waiting requests cannot use up the request credits.
 While the park store is full, a request that has to wait stays in the ingress buffer.
 
@@ -200,6 +200,26 @@ The arbiter takes woken requests before new ones, and among them the oldest.
 Requests to one line are chained in arrival order in the request pool, which holds every request from its arrival until its pass completes, parked or not.
 A request that arrives while an older one to its line is in the pool depends on it and is not dispatched before that one has completed.
 The chain covers the cycle in which the older request leaves W for the park store, which the hold in R does not.
+
+Set reservation
+---------------
+
+A miss whose set has all 16 ways locked needs one of the locks to drain, and newer hits to the set must not renew them meanwhile.
+Each bank therefore holds one set reservation: the row, the holder's pool index, the mask of entries that locked the set (from the CAM in R), a bit that records that one of them has been seen invalid, and a stalled bit.
+
+* A read miss that finds all ways locked takes the reservation at the end of L, so the next pass in L already sees it, and parks until an entry of its mask has been seen invalid.
+* While the reservation is held, a pass to the reserved set that needs an entry waits, and so does a miss of another set that finds all its ways locked.
+  Such a pass records the bank and the holder's pool index and is eligible again once that reservation is free or held by another request, so a release followed by a new reservation cannot be missed.
+* When the holder is looked up again and has to wait for a tracker entry or egress room, the reservation is marked stalled.
+  While either bank's reservation is stalled, no pass other than a holder takes an entry, the tracker offers a single free entry to the stalled bank, and an offer to a busy L stage is withheld only if that pass may take it.
+  Every pass that needs memory or invalidate room also needs an entry, so the room drains to the holder as well.
+* The holder releases the reservation when its pass proceeds, at the end of L. The stalled bit clears only then or at a core reset.
+* The arbiter takes an eligible holder before every other request of its bank, and ranks requests held by a reservation with the parked ones.
+  While any of them waits, new requests of that bank go through the pool instead of the direct path, so none can take the reservation ahead of an older waiter.
+
+The locks drain because tracker entries wait only for acks, completions and egress credits, and a core holds an invalidate only for a grant of a request that has already passed.
+At 24 entries only one set of the slice can be fully locked at a time (16 + 16 > 24). At 32 to 40 entries a second set in the same bank waits for the reservation, which the rules above hand on in age order.
+Only passes to a fully locked set, and passes that need an entry while a holder is stalled, are affected, so throughput and hit latency are unchanged.
 
 Clocks
 ------
@@ -473,7 +493,45 @@ Area
 * Core: (23,034 + 7,000) / 0.53 + 400 um2 of keep-out = about 57,100 um2.
   At 1.4:1 this is about 283 x 202 um.
   We use 282 x 201 um, which gives 30,034 / (56,682 - 400) = 53.4% over the core less the keep-out.
-  The core is set again from the first synthesis by the same definition.
+* The first synthesis at 24 entries gave 9,926 um2 of cells, and the same definition gave a core of 296.028 x 211.68 um (5,482 sites by 784 rows), a die of 300.35 x 216.0 um with the 2.16 um margin.
+  That outline is now fixed, since the tile reserves it for the slice, and the floorplan no longer sizes the core from the netlist.
+  The die is 64,875 um2, within the specification's 64,900 um2.
+
+Cell count
+~~~~~~~~~~
+
+The requirements' 50,000 placed cells was an estimate made before the RTL existed, from about 10,000 flip-flops and 40,000 other cells.
+At ``TRK_ENTRIES`` = 24 the slice places about 81,000 cells, and every one of them serves the function.
+The breakdown below is that of the routed layout, without tap and filler cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - kind
+     - cells
+     - where they come from
+   * - scan flip-flops
+     - 13,247
+     - the request pool with its age matrix (32 entries), the tracker (24 entries of line, victim line, way, requester and ack mask), the registered L words of both banks and the egress queues
+   * - inverters
+     - 15,277
+     - mostly at flip-flop outputs, because the kit's scan flip-flop has only an inverted output and every register keeps its polarity
+   * - buffers
+     - 7,768
+     - clock tree, hold repair at SS and FF, and repair of long nets
+   * - clock gates and ties
+     - 138
+     - clock gates of the tracker entries, pool entries, L words and register block
+   * - other logic
+     - 44,536
+     - compare, select and decision logic, most of it reading every tracker entry or pool entry
+   * - total
+     - 80,966
+     - 
+
+Each tracker entry costs about 1,010 placed cells: about 370 in the entry itself and the rest in the logic that reads every entry's state (CAM, lock masks, free-entry choice, wake-up and the message arbiters).
+The flip-flops alone, with their inverters, come to about 28,500 cells, more than half the estimate.
 
 L stage at SS
 ~~~~~~~~~~~~~
@@ -556,7 +614,7 @@ It is a script run on the routed base database, with its own sign-off configurat
 * The RTL does not change.
 * The macros and all other pins stay where they are.
 * The clock tree matches the base cell for cell, with clock buffers, clock gates and their placement unchanged and every flip-flop on its base leaf.
-* At most 2% of the standard-cell instances, about 1,000 at 50,000 cells, are added or moved.
+* At most 2% of the standard-cell instances, about 1,600 at 81,000 cells, are added or moved.
 
 Protocol and pipeline models
 ----------------------------
@@ -606,14 +664,23 @@ The writer of the models had to decide these points, which the RTL follows:
 * The writeback of step 2 is unneeded once every ack is in and the victim is not dirty.
 * Entries retire at the end of a cycle, so R still sees them valid in that cycle.
 
-Forward progress is not guaranteed for a miss to a set whose 16 ways stay locked without a break, because newer hits to other lines of the set can keep renewing the locks.
-This needs 16 entries held on one set at once and is left as a known limit.
+The first version of the RTL gave no forward-progress guarantee for a miss to a set whose 16 ways stay locked without a break: it waited on the lowest-numbered locking entry, and newer hits to the set could renew the locks in the meantime.
+The set reservation (Park store and wake-up) replaced that rule after the bench case ``locked_set_progress`` showed the starvation.
 
 RTL freeze
 ----------
 
 The RTL is frozen at the version that passed the first complete sign-off run (the tracker at 24 entries, the model-checked rules in place).
 From here on an RTL change needs a reason from a report, a review finding or a failing test, and the change is recorded with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - set reservation for a miss that finds all ways locked (Set reservation)
+     - bench case ``locked_set_progress`` failed on the frozen RTL: the miss was never answered while other cores kept reading the 16 owned lines of its set (record in ``runs/locked_set.rst``)
 
 Verification
 ------------
