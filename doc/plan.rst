@@ -681,6 +681,8 @@ From here on an RTL change needs a reason from a report, a review finding or a f
      - reason
    * - set reservation for a miss that finds all ways locked (Set reservation)
      - bench case ``locked_set_progress`` failed on the frozen RTL: the miss was never answered while other cores kept reading the 16 owned lines of its set (record in ``runs/locked_set.rst``)
+   * - the tracker's memory, response and data-bank arbiters take requesters in turn (``dir_rr_arb``)
+     - bench case ``write_turns`` failed on the frozen RTL: the arbiter marked the requesters below the last grant instead of those above it, so it always took the lowest-numbered entry (WRITEs left as 17 to 22, then 0 while entry 23 waited)
 
 Verification
 ------------

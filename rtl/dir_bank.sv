@@ -1,7 +1,9 @@
 // One bank pipeline: read, lookup and decision, write-back and messages of a pass.
 module dir_bank
   import dir_pkg::*;
-(
+#(
+  parameter int TRK_ENTRIES = 32
+) (
   input  logic              clk,
   input  logic              rst,
   input  logic              test_mode,
@@ -21,7 +23,7 @@ module dir_bank
   input  logic              cam_victim_hit,
   input  logic [5:0]        cam_id,
   input  logic [15:0]       cam_locks,
-  input  logic [5:0]        cam_lock_id,
+  input  logic [TRK_ENTRIES-1:0] cam_lock_entries,
 
   // L STAGE INPUTS
   output logic              l_busy,
@@ -30,6 +32,16 @@ module dir_bank
   input  logic [5:0]        free_id,
   input  logic              mem_room,
   input  logic              inv_room,
+
+  // SET RESERVATION
+  input  logic [TRK_ENTRIES-1:0] trk_valid,
+  input  logic              other_stalled,   // the other bank's reservation is stalled
+  input  logic [POOL_W-1:0] other_holder,
+  output logic              resv_valid,
+  output logic [POOL_W-1:0] resv_holder,
+  output logic              resv_freed,      // an entry that locked the reserved set has been seen invalid
+  output logic              resv_stalled,    // the holder waits for an entry or egress room
+  output logic              l_holder,        // the pass in L holds the reservation
 
   // W STAGE TO THE TRACKER
   output logic              alloc_valid,
@@ -102,7 +114,7 @@ module dir_bank
   logic              l_cam_victim;
   logic [5:0]        l_cam_id;
   logic [15:0]       l_locks;
-  logic [5:0]        l_lock_id;
+  logic [TRK_ENTRIES-1:0] l_lock_entries;
 
   logic              w_valid;
   req_t              w_req;
@@ -177,7 +189,7 @@ module dir_bank
       l_cam_victim <= cam_victim_hit;
       l_cam_id <= cam_id;
       l_locks <= cam_locks;
-      l_lock_id <= cam_lock_id;
+      l_lock_entries <= cam_lock_entries;
     end
   end
 
@@ -463,6 +475,23 @@ module dir_bank
     end
   end
 
+  // SET RESERVATION CHECKS
+  // These come from registers only, so they are ready long before the macro read data.
+  logic [7:0]             resv_row;
+  logic [TRK_ENTRIES-1:0] resv_entries;
+  logic       all_locked;
+  logic       resv_same_set;
+  logic       own_if_entry;
+  logic       own_if_locked;
+  logic       other_if_entry;
+
+  assign all_locked = op_read & ~hit & ~victim_found;
+  assign l_holder = resv_valid & (resv_holder == l_src);
+  assign resv_same_set = resv_valid & (resv_row == l_req.line[8:1]);
+  assign own_if_entry = ~l_holder & (resv_same_set | resv_stalled);
+  assign own_if_locked = ~l_holder & resv_valid;
+  assign other_if_entry = ~l_holder & other_stalled;
+
   // Wait causes, first match wins
   always_comb begin
     d_wait = 1'b1;
@@ -476,9 +505,17 @@ module dir_bank
       d_cause = WAIT_ENTRY;
       d_cause_id = l_cam_id;
     end
-    else if (op_read & ~hit & ~victim_found) begin
-      d_cause = WAIT_ENTRY;
-      d_cause_id = l_lock_id;
+    else if ((need_entry & own_if_entry) | (all_locked & own_if_locked)) begin
+      d_cause = WAIT_RESV;
+      d_cause_id = {l_req.line[0], resv_holder};
+    end
+    else if (need_entry & other_if_entry) begin
+      d_cause = WAIT_RESV;
+      d_cause_id = {~l_req.line[0], other_holder};
+    end
+    else if (all_locked) begin
+      d_cause = WAIT_LOCKS;
+      d_cause_id = '0;
     end
     else if (need_entry & ~free_valid) begin
       d_cause = WAIT_FULL;
@@ -492,6 +529,39 @@ module dir_bank
     else begin
       d_wait = 1'b0;
       d_cause = WAIT_NONE;
+    end
+  end
+
+  // SET RESERVATION
+  // Taken, stalled and released at the end of L, so the next pass in L already sees the change.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resv_valid <= 1'b0;
+      resv_stalled <= 1'b0;
+      resv_freed <= 1'b0;
+    end
+    else if (l_valid & (d_cause == WAIT_LOCKS)) begin
+      resv_valid <= 1'b1;
+      resv_stalled <= 1'b0;
+      resv_freed <= 1'b0;
+    end
+    else if (l_valid & l_holder & ~d_wait) begin
+      resv_valid <= 1'b0;
+      resv_stalled <= 1'b0;
+    end
+    else begin
+      if (l_valid & l_holder & ((d_cause == WAIT_FULL) | (d_cause == WAIT_MEM) | (d_cause == WAIT_INV))) begin
+        resv_stalled <= 1'b1;
+      end
+      resv_freed <= resv_freed | (|(resv_entries & ~trk_valid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l_valid & (d_cause == WAIT_LOCKS)) begin
+      resv_row <= l_req.line[8:1];
+      resv_holder <= l_src;
+      resv_entries <= l_lock_entries;
     end
   end
 

@@ -70,10 +70,12 @@ package dir_pkg;
 
   // WAIT CAUSES
   localparam logic [2:0] WAIT_NONE   = 3'd0;
-  localparam logic [2:0] WAIT_ENTRY  = 3'd1;   // line, victim line or locked set of one entry
+  localparam logic [2:0] WAIT_ENTRY  = 3'd1;   // line or victim line of one entry
   localparam logic [2:0] WAIT_FULL   = 3'd2;   // no free tracker entry
   localparam logic [2:0] WAIT_MEM    = 3'd3;   // no room for a memory request (and invalidate)
   localparam logic [2:0] WAIT_INV    = 3'd4;   // no room for an invalidate
+  localparam logic [2:0] WAIT_LOCKS  = 3'd5;   // every way locked, holds the bank's set reservation
+  localparam logic [2:0] WAIT_RESV   = 3'd6;   // held back by a set reservation
 
   // Vector update of a writing pass
   localparam logic [1:0] CV_ONLY_R = 2'd0;

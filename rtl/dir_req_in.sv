@@ -18,7 +18,8 @@ module dir_req_in
   output logic                       alloc_valid,
   output logic [POOL_W-1:0]          alloc_index,
   output logic [1:0][POOL-1:0]       eligible,
-  output logic [POOL-1:0]            parked,
+  output logic [POOL-1:0]            first_class,     // parked, or held by a set reservation
+  output logic [1:0][POOL-1:0]       holder_first,    // each bank's reservation holder
   output logic [1:0]                 input_eligible,
   input  logic [1:0][POOL-1:0]       grant,
   input  logic [1:0]                 grant_input,
@@ -43,6 +44,9 @@ module dir_req_in
   input  logic                       trk_free_any,
   input  logic                       mem_room,
   input  logic                       inv_room,
+  input  logic [1:0]                 resv_valid,
+  input  logic [1:0][POOL_W-1:0]     resv_holder,
+  input  logic [1:0]                 resv_freed,
 
   // STATUS
   output logic [4:0]                 park_used,
@@ -65,6 +69,7 @@ module dir_req_in
 
   // POOL STATE
   logic [POOL-1:0]             valid;
+  logic [POOL-1:0]             parked;
   logic [POOL-1:0]             inflight;
   logic [POOL-1:0]             dep_valid;      // an older request to the line is still in the pool
   logic [POOL-1:0][POOL_W-1:0] dep_index;
@@ -117,13 +122,48 @@ module dir_req_in
 
   // ELIGIBILITY
   // The arriving request goes straight to its bank only if no request of its set is in the pool; the
-  // set compare is shorter than the line compare, and such a pass would wait in R anyway.
+  // set compare is shorter than the line compare, and such a pass would wait in R anyway. While a
+  // request of the bank waits on a set reservation, new requests go through the pool, so that they
+  // cannot take the reservation ahead of it.
+  logic [1:0] resv_waiting;
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       for (int entry = 0; entry < POOL; entry++) begin
         eligible[bank][entry] = valid[entry] & ~inflight[entry] & ~dep_valid[entry] & wake[entry] & (pool_req[entry].line[0] == bank[0]);
       end
-      input_eligible[bank] = in_valid & ~(|set_match) & (in_req.line[0] == bank[0]);
+      input_eligible[bank] = in_valid & ~(|set_match) & ~resv_waiting[bank] & (in_req.line[0] == bank[0]);
+    end
+  end
+
+  // SET RESERVATION
+  // Requests held by a reservation rank with parked ones, and a holder goes first in its bank.
+  logic [POOL-1:0] resv_cause;
+
+  always_comb begin
+    for (int entry = 0; entry < POOL; entry++) begin
+      resv_cause[entry] = valid[entry] & ((cause[entry] == WAIT_RESV) | (cause[entry] == WAIT_LOCKS));
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      holder_first[bank] = {POOL{resv_valid[bank]}} & (POOL'(1) << resv_holder[bank]);
+    end
+  end
+
+  assign first_class = parked | resv_cause;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resv_waiting <= 2'b00;
+    end
+    else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        logic any;
+        any = 1'b0;
+        for (int entry = 0; entry < POOL; entry++) begin
+          any = any | (resv_cause[entry] & (pool_req[entry].line[0] == bank[0]));
+        end
+        resv_waiting[bank] <= any;
+      end
     end
   end
 
@@ -273,6 +313,8 @@ module dir_req_in
           WAIT_ENTRY: wake[entry] <= wake[entry] | ~trk_valid_wide[cause_id[entry]];
           WAIT_FULL:  wake[entry] <= trk_free_any;
           WAIT_MEM:   wake[entry] <= mem_room & inv_room;
+          WAIT_LOCKS: wake[entry] <= wake[entry] | resv_freed[pool_req[entry].line[0]];
+          WAIT_RESV:  wake[entry] <= wake[entry] | ~resv_valid[cause_id[entry][5]] | (resv_holder[cause_id[entry][5]] != cause_id[entry][4:0]);
           default:    wake[entry] <= inv_room;
         endcase
 

@@ -44,7 +44,7 @@ module dir_rr_arb #(
         for (int lower = 0; lower <= index; lower++) begin
           below_or_at = below_or_at | grant[lower];
         end
-        upper_mask[index] <= ~below_or_at;
+        upper_mask[index] <= below_or_at & ~grant[index];
       end
     end
   end

@@ -98,7 +98,6 @@ module dir_slice
   logic                    alloc_valid_pool;
   logic [POOL_W-1:0]       alloc_index_pool;
   logic [1:0][POOL-1:0]    eligible;
-  logic [POOL-1:0]         parked;
   logic [1:0]              input_eligible;
   logic [1:0][POOL-1:0]    grant;
   logic [1:0]              grant_input;
@@ -119,7 +118,14 @@ module dir_slice
   logic [1:0]              cam_victim_hit;
   logic [1:0][5:0]         cam_id;
   logic [1:0][15:0]        cam_locks;
-  logic [1:0][5:0]         cam_lock_id;
+  logic [1:0][TRK_ENTRIES-1:0] cam_lock_entries;
+  logic [1:0]              resv_valid;
+  logic [1:0][POOL_W-1:0]  resv_holder;
+  logic [1:0]              resv_freed;
+  logic [1:0]              resv_stalled;
+  logic [1:0]              l_holder;
+  logic [POOL-1:0]         first_class;
+  logic [1:0][POOL-1:0]    holder_first;
   logic [1:0]              l_busy;
   logic [1:0]              r_next;
   logic [1:0]              free_valid;
@@ -215,7 +221,8 @@ module dir_slice
     .alloc_valid    (alloc_valid_pool),
     .alloc_index    (alloc_index_pool),
     .eligible       (eligible),
-    .parked         (parked),
+    .first_class    (first_class),
+    .holder_first   (holder_first),
     .input_eligible (input_eligible),
     .grant          (grant),
     .grant_input    (grant_input),
@@ -234,6 +241,9 @@ module dir_slice
     .trk_free_any   (trk_free_any),
     .mem_room       (mem_pass_room),
     .inv_room       (inv_pass_room),
+    .resv_valid     (resv_valid),
+    .resv_holder    (resv_holder),
+    .resv_freed     (resv_freed),
     .park_used      (park_used),
     .park_full      (park_full)
   );
@@ -249,7 +259,8 @@ module dir_slice
     .alloc_valid    (alloc_valid_pool),
     .alloc_index    (alloc_index_pool),
     .eligible       (eligible),
-    .parked         (parked),
+    .first_class    (first_class),
+    .holder_first   (holder_first),
     .input_eligible (input_eligible),
     .bank_ready     (bank_ready),
     .stage_open     (stage_open),
@@ -259,7 +270,9 @@ module dir_slice
   );
 
   // BANKS
-  dir_bank u_bank0 (
+  dir_bank #(
+    .TRK_ENTRIES (TRK_ENTRIES)
+  ) u_bank0 (
     .clk            (clk),
     .rst            (core_rst),
     .test_mode      (test_mode),
@@ -275,13 +288,21 @@ module dir_slice
     .cam_victim_hit (cam_victim_hit[0]),
     .cam_id         (cam_id[0]),
     .cam_locks      (cam_locks[0]),
-    .cam_lock_id    (cam_lock_id[0]),
+    .cam_lock_entries (cam_lock_entries[0]),
     .l_busy         (l_busy[0]),
     .r_next         (r_next[0]),
     .free_valid     (free_valid[0]),
     .free_id        (free_id[0]),
     .mem_room       (mem_pass_room),
     .inv_room       (inv_pass_room),
+    .trk_valid      (trk_valid),
+    .other_stalled  (resv_stalled[1]),
+    .other_holder   (resv_holder[1]),
+    .resv_valid     (resv_valid[0]),
+    .resv_holder    (resv_holder[0]),
+    .resv_freed     (resv_freed[0]),
+    .resv_stalled   (resv_stalled[0]),
+    .l_holder       (l_holder[0]),
     .alloc_valid    (alloc_valid[0]),
     .alloc_id       (alloc_id[0]),
     .alloc          (alloc[0]),
@@ -315,7 +336,9 @@ module dir_slice
     .badop_core     (badop_core[0])
   );
 
-  dir_bank u_bank1 (
+  dir_bank #(
+    .TRK_ENTRIES (TRK_ENTRIES)
+  ) u_bank1 (
     .clk            (clk),
     .rst            (core_rst),
     .test_mode      (test_mode),
@@ -331,13 +354,21 @@ module dir_slice
     .cam_victim_hit (cam_victim_hit[1]),
     .cam_id         (cam_id[1]),
     .cam_locks      (cam_locks[1]),
-    .cam_lock_id    (cam_lock_id[1]),
+    .cam_lock_entries (cam_lock_entries[1]),
     .l_busy         (l_busy[1]),
     .r_next         (r_next[1]),
     .free_valid     (free_valid[1]),
     .free_id        (free_id[1]),
     .mem_room       (mem_pass_room),
     .inv_room       (inv_pass_room),
+    .trk_valid      (trk_valid),
+    .other_stalled  (resv_stalled[0]),
+    .other_holder   (resv_holder[0]),
+    .resv_valid     (resv_valid[1]),
+    .resv_holder    (resv_holder[1]),
+    .resv_freed     (resv_freed[1]),
+    .resv_stalled   (resv_stalled[1]),
+    .l_holder       (l_holder[1]),
     .alloc_valid    (alloc_valid[1]),
     .alloc_id       (alloc_id[1]),
     .alloc          (alloc[1]),
@@ -400,9 +431,11 @@ module dir_slice
     .cam_victim_hit (cam_victim_hit),
     .cam_id         (cam_id),
     .cam_locks      (cam_locks),
-    .cam_lock_id    (cam_lock_id),
+    .cam_lock_entries (cam_lock_entries),
     .l_busy         (l_busy),
     .r_read         (r_next),
+    .resv_stalled   (resv_stalled),
+    .l_holder       (l_holder),
     .free_valid     (free_valid),
     .free_id        (free_id),
     .alloc_valid    (alloc_valid),

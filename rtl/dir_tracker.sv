@@ -14,11 +14,13 @@ module dir_tracker
   output logic [1:0]                   cam_victim_hit,
   output logic [1:0][5:0]              cam_id,
   output logic [1:0][15:0]             cam_locks,
-  output logic [1:0][5:0]              cam_lock_id,
+  output logic [1:0][TRK_ENTRIES-1:0]  cam_lock_entries,
 
   // FREE ENTRY PER BANK, CHOSEN A CYCLE EARLY
   input  logic [1:0]                   l_busy,
   input  logic [1:0]                   r_read,          // a pass moves to L next cycle
+  input  logic [1:0]                   resv_stalled,    // a bank's reservation holder waits for an entry or room
+  input  logic [1:0]                   l_holder,        // the pass in L holds its bank's reservation
   output logic [1:0]                   free_valid,
   output logic [1:0][5:0]              free_id,
 
@@ -197,26 +199,25 @@ module dir_tracker
     end
 
     always_comb begin
-      logic seen;
       cam_id[bank] = 6'd0;
       cam_locks[bank] = 16'd0;
-      cam_lock_id[bank] = 6'd0;
-      seen = 1'b0;
       for (int entry = 0; entry < N; entry++) begin
         cam_id[bank] = cam_id[bank] | ({6{own[entry] & (line_match[entry] | victim_match[entry])}} & 6'(entry));
         cam_locks[bank] = cam_locks[bank] | ({16{own[entry] & set_match[entry]}} & (16'd1 << entry_way[entry]));
-        cam_lock_id[bank] = cam_lock_id[bank] | ({6{own[entry] & set_match[entry] & ~seen}} & 6'(entry));
-        seen = seen | (own[entry] & set_match[entry]);
       end
     end
+
+    assign cam_lock_entries[bank] = own & set_match;
 
     assign cam_line_hit[bank] = |(own & line_match);
     assign cam_victim_hit[bank] = |(own & victim_match);
   end
 
   // FREE ENTRY CHOICE
-  // A candidate offered to a busy L stage is withheld next cycle, whether or not that pass takes it.
-  // A last free entry goes to the bank whose pass reaches L next, else by turns.
+  // A candidate offered to an L stage whose pass may take it is withheld next cycle, whether or not
+  // that pass takes it. While a reservation holder waits for an entry, only holders may take one.
+  // A last free entry goes to a bank whose holder waits, else to the bank whose pass reaches L next,
+  // else by turns.
   logic [N-1:0] free_mask;
   logic [N-1:0] lowest_free;
   logic [N-1:0] highest_free;
@@ -225,14 +226,19 @@ module dir_tracker
   logic         lowest_any;
   logic         single_free;
   logic         turn;
+  logic [1:0]   l_may_take;
+  logic [1:0]   prefer;
+
+  assign l_may_take = l_busy & (l_holder | {2{~|resv_stalled}});
+  assign prefer = (resv_stalled == 2'b11) ? {turn, ~turn} : resv_stalled;
 
   always_comb begin
     free_mask = ~valid & ~alloc_hit0 & ~alloc_hit1;
     for (int entry = 0; entry < N; entry++) begin
-      if (l_busy[0] & free_valid[0] & (free_id[0] == 6'(entry))) begin
+      if (l_may_take[0] & free_valid[0] & (free_id[0] == 6'(entry))) begin
         free_mask[entry] = 1'b0;
       end
-      if (l_busy[1] & free_valid[1] & (free_id[1] == 6'(entry))) begin
+      if (l_may_take[1] & free_valid[1] & (free_id[1] == 6'(entry))) begin
         free_mask[entry] = 1'b0;
       end
     end
@@ -268,8 +274,8 @@ module dir_tracker
     end
     else begin
       turn <= ~turn;
-      free_valid[0] <= lowest_any & (~single_free | (r_read == 2'b01) | ((r_read != 2'b10) & ~turn));
-      free_valid[1] <= lowest_any & (~single_free | (r_read == 2'b10) | ((r_read != 2'b01) & turn));
+      free_valid[0] <= lowest_any & (~single_free | prefer[0] | (~prefer[1] & ((r_read == 2'b01) | ((r_read != 2'b10) & ~turn))));
+      free_valid[1] <= lowest_any & (~single_free | prefer[1] | (~prefer[0] & ((r_read == 2'b10) | ((r_read != 2'b01) & turn))));
       free_id[0] <= lowest_id;
       free_id[1] <= highest_id;
     end
