@@ -59,7 +59,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
 FLOW_VARS = "$(TOOL_VERSIONS)" "$(THREADS)" "$(PLATFORM_DIR)" "$(VTS)" "$(FLOW_SDC)"
 
 .PHONY: all synth floorplan place cts groute route eco final gds place-timing flow-ci check-floorplan \
-	check-floorplan-case check-clocks check-clocks-case check-layout layout-images signoff signoff-iter \
+	check-floorplan-case check-clocks check-clocks-case check-layout macro-margins layout-images signoff signoff-iter \
 	eco-rev check-eco-layout check-eco-layout-case check-eco-clocks check-eco-clocks-case check-eco-tree \
 	check-eco-tree-case signoff-eco-iter handoff check-handoff-case clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -292,6 +292,16 @@ signoff-iter: $(FINAL)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical,clocks --out build/signoff/iter
 
 # The routed layout held to the floorplan, scan and threshold targets.
+# Setup and hold at the memory pins and the memory clock arrivals against the registers' mean, on the
+# sign-off run's parasitics, at SS and FF.
+macro-margins: $(FINAL)/$(DESIGN_TOP).def
+	@for corner in SS FF; do \
+	  libs="$(SLOW_LIBS) $(MACRO_LIBS)"; [ $$corner = FF ] && libs="$(FAST_LIBS) $(MACRO_LIBS)"; \
+	  MARGIN_DB=$(FINAL)/$(DESIGN_TOP).odb MARGIN_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    MARGIN_SDC=constraints/func.sdc MARGIN_CORNER=$$corner MARGIN_LIBS="$$libs" \
+	    $(PNR_RUN) flow/macro_margins.tcl 2>&1 | grep -E "^(corner|setup|hold|macro|register)" || exit 1; \
+	done
+
 check-layout: $(FINAL)/$(DESIGN_TOP).def
 	$(call floorplan_check,$(FINAL)/$(DESIGN_TOP).def)
 
