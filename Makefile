@@ -261,8 +261,10 @@ ECO_SIGNED_OFF := $(SIGNED_OFF) -o $(ECO_BUILD)/stamps/revision -o $(ECO_FINAL)/
 
 # Runs sign-off on one configuration ($(1)) into $(2) with its log $(3), then the own checks $(4) under
 # the make options $(5), and adds what fails to the shell's list.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_RECORD ?=
 signoff_level = echo "signoff $(1): started $$(date -u +%H:%M:%S)"; \
-	signoff run $(1) -j $(SIGNOFF_CORES) --out $(2) > $(3) 2>&1; \
+	signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(2) > $(3) 2>&1; \
 	status=$$?; tail -60 $(3); echo "signoff $(1): finished $$(date -u +%H:%M:%S)"; \
 	test $$status -eq 0 || failed="$$failed $(1)"; \
 	for check in $(4); do \
