@@ -305,7 +305,7 @@ The entry then proceeds as follows.
 
 Every entry, for a hit as well as for a miss, locks the way of its line until it retires.
 An entry for a hit (downgrade or ownership) has no fill and no writeback.
-It answers once every core in its mask has acked and retires in the same cycle.
+It answers once every core in its mask has acked and retires once the answer has left on the response link.
 
 Victim choice
 -------------
@@ -348,7 +348,7 @@ Each bank has one reservation, and the miss holds it until its pass proceeds.
 
 * While the set is reserved, no other request to it takes a tracker entry or a way. Requests that need no entry (a plain hit, WB, EVC) are not held.
 * While the holder waits for a tracker entry or egress room, no other request that needs an entry proceeds in either bank, except a pass that was already in L when that wait began, and a single free entry is offered to the holder's bank.
-* The holder is looked up again, with a free way, within 8 cycles after the first of the entries that locked its set retires, plus one cycle for each cycle in which its bank cannot start a pass for want of response or data-bank room or the pass holds in R.
+* The holder is looked up again, with a free way, within 8 cycles after the first of the entries that locked its set retires, plus one cycle for each cycle in which its bank cannot start a pass for want of response or data-bank room or its bank's R stage holds a pass.
 * A request held by a reservation is eligible again once the reservation is free or has passed to another holder. Such requests and the holder are taken before new requests of their bank.
 
 So the locks of a reserved set drain, because their entries wait only for acks, completions and egress credits, and none of these waits on a request that has not passed.

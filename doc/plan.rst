@@ -215,10 +215,11 @@ Each bank therefore holds one set reservation: the row, the holder's pool index,
   Every pass that needs memory or invalidate room also needs an entry, so the room drains to the holder as well.
 * The holder releases the reservation when its pass proceeds, at the end of L. The stalled bit clears only then or at a core reset.
 * The arbiter takes an eligible holder before every other request of its bank, and ranks requests held by a reservation with the parked ones.
-  While any of them waits, new requests of that bank go through the pool instead of the direct path, so none can take the reservation ahead of an older waiter.
+  While any of them waits, new requests of that bank go through the pool instead of the direct path.
+  A newer miss can still take a released reservation ahead of an older held request that is between its W stage and the pool; this needs two fully locked sets and is open (Protocol and pipeline models).
 
 The locks drain because tracker entries wait only for acks, completions and egress credits, and a core holds an invalidate only for a grant of a request that has already passed.
-At 24 entries only one set of the slice can be fully locked at a time (16 + 16 > 24). At 32 to 40 entries a second set in the same bank waits for the reservation, which the rules above hand on in age order.
+At 24 entries only one set of the slice can be fully locked at a time (16 + 16 > 24). At 32 to 40 entries a second set in the same bank waits for the reservation.
 Only passes to a fully locked set, and passes that need an entry while a holder is stalled, are affected, so throughput and hit latency are unchanged.
 
 Clocks
@@ -629,19 +630,33 @@ Each write by an owner raises the line's version, and every grant and every held
 The model checks a single writer or many readers, inclusion, the memory and data-bank contents of uncached, S and M lines, and that the slice drains once the cores stop sending.
 Any message that a state does not expect is an error.
 
-The pipeline model runs one bank cycle by cycle: stages A, R, L and W, the tracker's CAM and way locks, the park store and the LRU.
-New requests, retiring entries and whether a hit needs an entry are free inputs in every cycle.
+The pipeline model runs one bank cycle by cycle: stages A, R, L and W, the tracker's CAM and way locks, the park store, the LRU and the set reservation.
+New requests, retiring entries, whether a hit needs an entry and whether egress room is free are inputs in every cycle.
 It checks that no pass reads a stale row, that no entry is allocated twice, that no two passes evict one way, that requests to one line complete in arrival order, that a parked request whose cause has gone is eligible, and that an eligible request is looked up within 4 cycles.
+For the set reservation it checks that no request other than the holder takes an entry or a way in the reserved set, that the holder reaches L and finds a free way within 4 cycles after an entry of its mask retires (cycles in which the bank's R stage holds a pass not counted), that a stalled holder reaches L within 3 cycles of a free entry with room, that a request held behind a released reservation is eligible in the next cycle, and that a held request is held again only by an older holder.
+The model sees wake-ups in the cycle they happen, and the RTL adds its wake, staging and reservation registers, about 3 cycles, which gives the 8 cycles of the interface specification.
+The message model lets a miss that finds every way locked take the reservation, holds other requests that need an entry while it is held, and checks that the slice still drains.
 
-========  ==============================================================  ==========  ======
-model     size                                                            states      time
-========  ==============================================================  ==========  ======
-message   2 cores, 2 lines in 1 way, 2 entries, 2 writes per line          24.6 M     260 s
-message   3 cores, 1 line                                                  42 k       1 s
-pipeline  3 lines in 2 sets of 1 way, 2 entries, park store 2              2.1 M      98 s
-========  ==============================================================  ==========  ======
+===========  ===========================================================================  ==========  ======
+model        size                                                                         states      time
+===========  ===========================================================================  ==========  ======
+message      2 cores, 2 lines in 1 way, 2 entries, 2 writes per line                       26.1 M     399 s
+message      3 cores, 1 line                                                               42 k       0 s
+pipeline     3 lines in 2 sets of 1 way, 2 entries, park store 2, egress room              2.4 M      179 s
+pipeline     as above with 1 entry, so that the holder stalls for an entry                 1.1 M      60 s
+pipeline     4 lines, both sets fully lockable, 1 ingress place, no egress room            4.4 M      271 s
+pipeline     5 lines, park store 3, a fixed arrival order                                  13 k       0 s, fails
+===========  ===========================================================================  ==========  ======
 
-The models leave out credits and egress room, resets, parity, the second bank and the 16-way tree.
+The last run fails, and this is open.
+Two sets of one bank are fully locked, H holds the reservation for one and P, a miss to the other, is held behind it.
+In the cycle H proceeds and releases, P is still in W and not yet eligible, so a newer miss X to H's set is dispatched, finds the set locked again behind H's new entry and takes the reservation, and P is held again.
+A stream of such misses can repeat this at every release.
+Two fully locked sets need 32 tracker entries, so the case cannot arise at ``TRK_ENTRIES`` = 24, the built size, but the range of the parameter allows it.
+One fix is to refuse the reservation to a miss that is younger than the oldest request of its bank held behind a reservation.
+The variant without the reservation fails the bound check after 12 cycles: a newer hit to the locked line takes the freed entry and locks the way again before the waiting miss is looked up.
+
+The models leave out credits and the room at A, resets, parity, the second bank (with the stall across banks and the offer of a free entry) and the 16-way tree.
 The message model lets a miss take any unlocked way when no way is invalid.
 Larger sizes (3 cores with 2 lines, a park store of 3, one set of 2 ways) ran 10 to 15 minutes without an error and were cut there, so they are not proofs.
 

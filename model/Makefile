@@ -6,8 +6,8 @@ BUILD ?= ../build/model
 RUMUR_FLAGS = --threads $(THREADS) --pack-state off
 CFLAGS = -O2 -mcx16
 
-.PHONY: all msg msg3 pipe variants
-all: msg msg3 pipe
+.PHONY: all msg msg3 pipe pipe1 pipe_sets pipe_script variants
+all: msg msg3 pipe pipe1 pipe_sets pipe_script
 
 # MODELS AS PROPOSED
 msg: $(BUILD)/dir_msg
@@ -26,9 +26,29 @@ pipe: $(BUILD)/dir_pipe
 	grep -q "No error found" $(BUILD)/dir_pipe.log
 	grep -E "states, .* rules fired" $(BUILD)/dir_pipe.log
 
-$(BUILD)/dir_msg: dir_msg.m
+# one tracker entry, so that the reservation holder can stall for an entry
+pipe1: $(BUILD)/dir_pipe1
+	$(BUILD)/dir_pipe1 > $(BUILD)/dir_pipe1.log 2>&1 || { tail -40 $(BUILD)/dir_pipe1.log; exit 1; }
+	grep -q "No error found" $(BUILD)/dir_pipe1.log
+	grep -E "states, .* rules fired" $(BUILD)/dir_pipe1.log
+
+# two lines in each set, so that both sets can be fully locked at once
+pipe_sets: $(BUILD)/dir_pipe_sets
+	$(BUILD)/dir_pipe_sets > $(BUILD)/dir_pipe_sets.log 2>&1 || { tail -40 $(BUILD)/dir_pipe_sets.log; exit 1; }
+	grep -q "No error found" $(BUILD)/dir_pipe_sets.log
+	grep -E "states, .* rules fired" $(BUILD)/dir_pipe_sets.log
+
+# reads in a fixed order with a park store of 3, where a stream of misses to
+# one set can pass a request held behind the reservation
+pipe_script: $(BUILD)/dir_pipe_script
+	$(BUILD)/dir_pipe_script > $(BUILD)/dir_pipe_script.log 2>&1 || { tail -40 $(BUILD)/dir_pipe_script.log; exit 1; }
+	grep -q "No error found" $(BUILD)/dir_pipe_script.log
+	grep -E "states, .* rules fired" $(BUILD)/dir_pipe_script.log
+
+$(BUILD)/dir_msg: dir_msg.m dir_msg_lines.m
 	mkdir -p $(BUILD)
-	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection stuck --output $@.c $<
+	cat dir_msg.m dir_msg_lines.m > $@.m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection stuck --output $@.c $@.m
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 $(BUILD)/dir_msg3: dir_msg.m
@@ -38,9 +58,30 @@ $(BUILD)/dir_msg3: dir_msg.m
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 # the pipeline clock always fires, so a stuck bank shows as stuttering
-$(BUILD)/dir_pipe: dir_pipe.m
+$(BUILD)/dir_pipe: dir_pipe.m dir_pipe_stall.m
 	mkdir -p $(BUILD)
-	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection stuttering --output $@.c $<
+	cat dir_pipe.m dir_pipe_stall.m > $@.m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection stuttering --output $@.c $@.m
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+$(BUILD)/dir_pipe1: dir_pipe.m dir_pipe_stall.m dir_pipe_full.m
+	mkdir -p $(BUILD)
+	sed 's/^  NT: 2; /  NT: 1; /' dir_pipe.m | cat - dir_pipe_stall.m dir_pipe_full.m > $@.m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection stuttering --output $@.c $@.m
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+# without egress room and with one ingress place, to stay within five minutes
+$(BUILD)/dir_pipe_sets: dir_pipe.m dir_pipe_sets.m
+	mkdir -p $(BUILD)
+	sed 's/^  NL: 3; /  NL: 4; /; s/^  NI: 2; /  NI: 1; /; s/^  EGRESS: true;/  EGRESS: false;/' dir_pipe.m | cat - dir_pipe_sets.m > $@.m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection stuttering --output $@.c $@.m
+	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
+
+# a fixed arrival order never drains, so the deadlock check is off
+$(BUILD)/dir_pipe_script: dir_pipe.m
+	mkdir -p $(BUILD)
+	sed 's/^  NL: 3; /  NL: 5; /; s/^  NP: 2; /  NP: 3; /; s/^  EGRESS: true;/  EGRESS: false;/; s/^  SCRIPT: false;/  SCRIPT: true;/' $< > $@.m
+	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection off --output $@.c $@.m
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 # RULES AS WRITTEN
@@ -54,3 +95,4 @@ variants:
 	./variant.sh dir_pipe.m free_entry stuttering 's/^  FREE_BYPASS: true;/  FREE_BYPASS: false;/' "tracker entry allocated twice"
 	./variant.sh dir_pipe.m wake_on_valid stuttering 's/^  WAKE_ON_LINE: true;/  WAKE_ON_LINE: false;/; s/^  NP: 2; /  NP: 3; /' "cause has gone is eligible"
 	./variant.sh dir_pipe.m line_order stuttering 's/^  ORDER_FIX: true;/  ORDER_FIX: false;/' "out of arrival order"
+	./variant.sh dir_pipe.m reservation stuttering 's/^  RESERVATION: true;/  RESERVATION: false;/' "finds a free way once a lock is released"

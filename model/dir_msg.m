@@ -18,6 +18,10 @@ const
   -- once. 1: once its copy is invalid it holds them like RD_X.
   UPG_RULE: 1;
 
+  -- a read miss that finds every way locked reserves the set, and other
+  -- requests that need an entry wait until its pass
+  RESERVATION: true;
+
 type
   core_t: scalarset(NC);
   line_t: scalarset(NL);
@@ -102,6 +106,7 @@ var
   core: array [core_t] of array [line_t] of core_rec;
   ingress: array [line_t] of queue_rec;
   trk: array [trk_t] of trk_rec;
+  resv: record valid: boolean; core: core_t; line: line_t; end;
   drain: boolean;       -- cores send no new requests
 
 -- FUNCTIONS
@@ -408,6 +413,12 @@ begin
   return core[ingress[l].q[0]][l].pend;
 end;
 
+-- another request holds the reservation, so the head takes no entry
+function held_back(l: line_t): boolean;
+begin
+  return resv.valid & !(resv.core = head(l) & resv.line = l);
+end;
+
 function hit_way(l: line_t): way_t;
 var w: way_t;
 begin
@@ -488,7 +499,7 @@ ruleset l: line_t; e: trk_t do
 
   rule "pass: hit answered after acks"
     ingress[l].cnt > 0 & !head_waits(l) & head_op(l) != WB & head_op(l) != EVC
-    & hits(l) & hit_needs_entry(l) & !trk[e].valid
+    & hits(l) & hit_needs_entry(l) & !trk[e].valid & !held_back(l)
   ==>
   var c: core_t; w: way_t; op: op_t; g: grant_t;
   begin
@@ -527,17 +538,36 @@ ruleset l: line_t; e: trk_t do
 
 endruleset;
 
+ruleset l: line_t do
+
+  rule "pass: miss finds every way locked"
+    RESERVATION & ingress[l].cnt > 0 & !head_waits(l) & !hits(l)
+    & head_op(l) != WB & head_op(l) != EVC
+    & !(exists w: way_t do victim_ok(w) endexists) & !resv.valid
+  ==>
+  begin
+    resv.valid := true;
+    resv.core := head(l);
+    resv.line := l;
+  endrule;
+
+endruleset;
+
 ruleset l: line_t; w: way_t; e: trk_t do
 
   rule "pass: miss"
     ingress[l].cnt > 0 & !head_waits(l) & !hits(l)
     & head_op(l) != WB & head_op(l) != EVC
-    & !trk[e].valid & victim_ok(w)
+    & !trk[e].valid & victim_ok(w) & !held_back(l)
   ==>
   var c: core_t; op: op_t;
   begin
     c := ingress[l].q[0];
     op := core[c][l].pend;
+    if resv.valid then
+      undefine resv;
+      resv.valid := false;
+    endif;
     clear_entry(e);
     trk[e].valid := true;
     trk[e].line := l;
@@ -678,7 +708,8 @@ begin
             core[c][l].pend = OP_NONE & core[c][l].held = V_NONE & !core[c][l].ack
             & core[c][l].inv = V_NONE
           endforall endforall)
-         & (forall e: trk_t do !trk[e].valid endforall);
+         & (forall e: trk_t do !trk[e].valid endforall)
+         & !resv.valid;
 end;
 
 rule "cores stop sending"
@@ -724,6 +755,8 @@ begin
     endfor;
   endfor;
   for e: trk_t do clear_entry(e); endfor;
+  undefine resv;
+  resv.valid := false;
   drain := false;
 endstartstate;
 
@@ -775,3 +808,9 @@ invariant "one way per line"
   forall x: way_t do forall y: way_t do
     (x != y & dir[x].st != D_I & dir[y].st != D_I) -> dir[x].tag != dir[y].tag
   endforall endforall;
+
+invariant "the reservation holder heads its line's queue with a read"
+  resv.valid ->
+    (ingress[resv.line].cnt > 0 & ingress[resv.line].q[0] = resv.core
+     & core[resv.core][resv.line].pend != WB & core[resv.core][resv.line].pend != EVC
+     & !hits(resv.line));

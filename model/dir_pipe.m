@@ -8,6 +8,9 @@ const
   NI: 2;                -- ingress buffer
   NR: 3;                -- requests alive at once
   MAX_EAGER: 4;         -- cycles in a row an eligible request may stay unpicked
+  LOCK_BOUND: 4;        -- cycles from a lock release to the holder's lookup
+  FULL_BOUND: 3;        -- cycles from a free entry and room to the stalled holder's lookup
+  BOUND_MAX: (LOCK_BOUND > FULL_BOUND) ? LOCK_BOUND : FULL_BOUND;
 
   -- L leaves out the entry that W allocates in the same cycle
   FREE_BYPASS: true;
@@ -20,6 +23,17 @@ const
   -- holds other lines
   WAKE_ON_LINE: true;
 
+  -- a read miss that finds every way of its set locked takes the set
+  -- reservation and holds back other passes that need an entry in the set;
+  -- without it such a miss waits on the lowest-numbered locking entry
+  RESERVATION: true;
+
+  -- room for a memory request and an invalidate comes and goes freely
+  EGRESS: true;
+
+  -- reads arrive in the order of scripted_line (needs NL of 5)
+  SCRIPT: false;
+
 type
   line_t: 0..NL-1;
   set_t: 0..NSET-1;
@@ -31,7 +45,7 @@ type
   req_t: scalarset(NR);
 
   kind_t: enum { RD, EV };
-  cause_t: enum { CAUSE_CAM, CAUSE_ORDER, CAUSE_FULL, CAUSE_LOCK };
+  cause_t: enum { CAUSE_CAM, CAUSE_ORDER, CAUSE_FULL, CAUSE_ROOM, CAUSE_LOCKS, CAUSE_RESV };
   pst_t: enum { P_FREE, P_WAIT, P_FLY };
   dec_t: enum { D_HIT, D_HIT_ENTRY, D_MISS, D_EV, D_WAIT };
 
@@ -50,6 +64,7 @@ type
     kind: kind_t;
     older: array [req_t] of boolean;
     eager: 0..MAX_EAGER;
+    held: boolean;        -- its last wait was behind a reservation
   end;
 
   park_rec: record
@@ -57,6 +72,9 @@ type
     id: req_t;
     cause: cause_t;
     ent: ent_t;
+    holder: req_t;        -- holder of the reservation it waits for
+    woken: boolean;       -- without the reservation, the locking entry was seen invalid
+    released: boolean;    -- the reservation it waits for has been released
   end;
 
   trk_rec: record
@@ -68,6 +86,7 @@ type
   end;
 
   trk_arr: array [ent_t] of trk_rec;
+  mask_t: array [ent_t] of boolean;
   park_arr: array [park_t] of park_rec;
 
   pass_rec: record
@@ -79,7 +98,7 @@ type
     cam: boolean;
     cament: ent_t;
     lock: array [way_t] of boolean;
-    need: boolean;        -- a hit that needs an entry
+    locking: mask_t;      -- entries that lock a way of the set
     dec: dec_t;
     hit: boolean;
     hitway: way_t;
@@ -87,6 +106,18 @@ type
     ent: ent_t;
     cause: cause_t;
     causeent: ent_t;
+    causeholder: req_t;
+  end;
+
+  resv_rec: record
+    valid: boolean;
+    set: set_t;
+    holder: req_t;
+    mask: mask_t;
+    freed: boolean;       -- an entry of the mask has been seen invalid
+    stalled: boolean;
+    timing: boolean;      -- a lock of the set, or an entry and room, has been seen free
+    age: 0..BOUND_MAX;    -- cycles since then, less those in which R holds
   end;
 
 var
@@ -98,7 +129,10 @@ var
   sr: pass_rec;           -- pass register, stage R
   sl: pass_rec;           -- stage L
   sw: pass_rec;           -- stage W
+  resv: resv_rec;         -- set reservation of the bank
+  room: boolean;          -- egress room for a memory request and an invalidate
   drain: boolean;         -- no new requests
+  step: 0..6;             -- next scripted arrival
 
 -- FUNCTIONS
 function set_of(l: line_t): set_t;
@@ -118,6 +152,12 @@ begin
   park[i].st := P_FREE;
 end;
 
+procedure clear_resv();
+begin
+  undefine resv;
+  resv.valid := false;
+end;
+
 function matches(t: trk_rec; l: line_t): boolean;
 begin
   return t.valid & (t.line = l | (t.hasvic & t.vic = l));
@@ -128,6 +168,11 @@ begin
   return exists e: ent_t do t[e].valid & set_of(t[e].line) = s & t[e].way = w endexists;
 end;
 
+function mask_freed(r: resv_rec; t: trk_arr): boolean;
+begin
+  return exists e: ent_t do r.mask[e] & !t[e].valid endexists;
+end;
+
 -- an older request to the same line is waiting in the park store
 function order_blocked(pk: park_arr; id: req_t): boolean;
 begin
@@ -136,10 +181,8 @@ begin
   endexists;
 end;
 
-function eligible(pk: park_rec; t: trk_arr; all: park_arr): boolean;
-var s: set_t;
+function eligible(pk: park_rec; t: trk_arr; all: park_arr; r: resv_rec; space: boolean): boolean;
 begin
-  s := set_of(req[pk.id].line);
   switch pk.cause
   case CAUSE_CAM:
     return !t[pk.ent].valid | (WAKE_ON_LINE & !matches(t[pk.ent], req[pk.id].line));
@@ -147,17 +190,23 @@ begin
     return !order_blocked(all, pk.id);
   case CAUSE_FULL:
     return exists e: ent_t do !t[e].valid endexists;
-  case CAUSE_LOCK:
-    return exists w: way_t do !set_locked(t, s, w) endexists;
+  case CAUSE_ROOM:
+    return space;
+  case CAUSE_LOCKS:
+    if RESERVATION then
+      return r.freed | mask_freed(r, t);
+    else
+      return pk.woken | !t[pk.ent].valid;
+    endif;
+  case CAUSE_RESV:
+    return !r.valid | r.holder != pk.holder;
   endswitch;
   return false;
 end;
 
 -- the cause that parked the request is gone, by the contents of the state
 function cause_gone(pk: park_rec): boolean;
-var s: set_t;
 begin
-  s := set_of(req[pk.id].line);
   switch pk.cause
   case CAUSE_CAM:
     return !(exists e: ent_t do matches(trk[e], req[pk.id].line) endexists);
@@ -165,8 +214,16 @@ begin
     return !order_blocked(park, pk.id);
   case CAUSE_FULL:
     return exists e: ent_t do !trk[e].valid endexists;
-  case CAUSE_LOCK:
-    return exists w: way_t do !set_locked(trk, s, w) endexists;
+  case CAUSE_ROOM:
+    return room;
+  case CAUSE_LOCKS:
+    if RESERVATION then
+      return mask_freed(resv, trk);
+    else
+      return !trk[pk.ent].valid;
+    endif;
+  case CAUSE_RESV:
+    return !resv.valid | resv.holder != pk.holder;
   endswitch;
   return false;
 end;
@@ -184,6 +241,20 @@ begin
   return false;
 end;
 
+-- Lines 1 and 0 lock both sets, 2 takes the reservation and 3 waits behind
+-- it. Then misses to lines 4, 0 and 2 of set 0 follow one another.
+function scripted_line(i: 0..6): line_t;
+begin
+  switch i
+  case 0: return 1;
+  case 1: return 0;
+  case 3: return 3;
+  case 4: return 4;
+  case 5: return 0;
+  endswitch;
+  return 2;
+end;
+
 procedure retire_request(id: req_t);
 begin
   for r: req_t do
@@ -195,15 +266,21 @@ end;
 
 -- CLOCK
 -- Inputs of the cycle: a new request (arrive 0 is none), the entry that
--- retires at the end of the cycle (NT is none), and whether a hit in L needs
--- an entry (downgrade or invalidation of other holders).
-ruleset arrive: 0..2*NL; ret: 0..NT; need: boolean do
+-- retires at the end of the cycle (NT is none), whether a read hit in L needs
+-- an entry (downgrade or invalidation of other holders), and whether L has
+-- egress room in the next cycle.
+ruleset arrive: 0..2*NL; ret: 0..NT; need: boolean; space: boolean do
 rule "clock"
   (ret = NT | trk[ret].valid)
+  & (!need | (sl.valid & req[sl.id].kind = RD
+              & exists x: way_t do sl.row.way[x].v & sl.row.way[x].tag = req[sl.id].line endexists))
+  & (EGRESS | space)
 ==>
 var
   t0: trk_arr;     -- registers as the cycle starts
   p0: park_arr;
+  r0: resv_rec;
+  room0: boolean;
   rows0: array [set_t] of row_t;
   writes: boolean;
   wallocates: boolean;
@@ -213,19 +290,36 @@ var
   lset: set_t;
   wid: req_t;
   rmoves: boolean;
+  rholds: boolean;
   nl: pass_rec;
   s: set_t;
   e: ent_t;
   w: way_t;
   found: boolean;
+  way_free: boolean;
+  holder: boolean;
+  needs_entry: boolean;
+  all_locked: boolean;
   picked: boolean;
   pid: park_t;
   id: req_t;
   nfree: 0..NP;
   inflight: 0..3;
 begin
+  -- wake-up registers, from the cycle after the take
+  if resv.valid then
+    resv.freed := resv.freed | mask_freed(resv, trk);
+  endif;
+  for i: park_t do
+    if !RESERVATION & park[i].st = P_WAIT & park[i].cause = CAUSE_LOCKS then
+      park[i].woken := park[i].woken | !trk[park[i].ent].valid;
+    endif;
+  endfor;
+
   t0 := trk;
   p0 := park;
+  r0 := resv;
+  room0 := room;
   rows0 := rows;
 
   lbusy := sl.valid;
@@ -269,6 +363,8 @@ begin
 
       if wallocates then
         assert !t0[sw.ent].valid "tracker entry allocated twice";
+        assert !(RESERVATION & r0.valid & r0.set = s & r0.holder != id)
+          "another request takes an entry in the reserved set";
         trk[sw.ent].valid := true;
         trk[sw.ent].line := req[id].line;
         if sw.dec = D_MISS then
@@ -303,13 +399,19 @@ begin
         assert found "a waiting pass finds the park store full";
       endif;
       req[id].eager := 0;
+      undefine park[pid];
       park[pid].st := P_WAIT;
       park[pid].id := id;
       park[pid].cause := sw.cause;
-      if sw.cause = CAUSE_CAM then
+      if sw.cause = CAUSE_CAM | (!RESERVATION & sw.cause = CAUSE_LOCKS) then
         park[pid].ent := sw.causeent;
-      else
-        undefine park[pid].ent;
+      endif;
+      if !RESERVATION & sw.cause = CAUSE_LOCKS then
+        park[pid].woken := false;
+      endif;
+      if sw.cause = CAUSE_RESV then
+        park[pid].holder := sw.causeholder;
+        park[pid].released := false;
       endif;
     endif;
     clear_pass(sw);
@@ -334,6 +436,11 @@ begin
       endif;
     endfor;
 
+    way_free := pick_victim(sl.row, sl.lock, w);
+    holder := r0.valid & r0.holder = id;
+    needs_entry := req[id].kind = RD & (!nl.hit | need);
+    all_locked := req[id].kind = RD & !nl.hit & !way_free;
+
     if sl.cam then
       nl.dec := D_WAIT;
       nl.cause := CAUSE_CAM;
@@ -342,34 +449,101 @@ begin
           | (ORDER_FIX & wwaits & req[wid].line = req[id].line) then
       nl.dec := D_WAIT;
       nl.cause := CAUSE_ORDER;
+    elsif RESERVATION & r0.valid & !holder & needs_entry
+          & (r0.set = s | all_locked | r0.stalled) then
+      nl.dec := D_WAIT;
+      nl.cause := CAUSE_RESV;
+      nl.causeholder := r0.holder;
     elsif req[id].kind = EV then
       nl.dec := D_EV;
     elsif nl.hit & !need then
       nl.dec := D_HIT;
-    elsif nl.hit then
-      if found then
-        nl.dec := D_HIT_ENTRY;
-        nl.ent := e;
-      else
-        nl.dec := D_WAIT;
-        nl.cause := CAUSE_FULL;
-      endif;
-    elsif !pick_victim(sl.row, sl.lock, w) then
+    elsif all_locked then
       nl.dec := D_WAIT;
-      nl.cause := CAUSE_LOCK;
-    elsif found then
+      nl.cause := CAUSE_LOCKS;
+      if !RESERVATION then
+        for x: ent_t do
+          if sl.locking[x] & !(exists y: ent_t do y < x & sl.locking[y] endexists) then
+            nl.causeent := x;
+          endif;
+        endfor;
+      endif;
+    elsif !found then
+      nl.dec := D_WAIT;
+      nl.cause := CAUSE_FULL;
+    elsif !room0 then
+      nl.dec := D_WAIT;
+      nl.cause := CAUSE_ROOM;
+    elsif nl.hit then
+      nl.dec := D_HIT_ENTRY;
+      nl.ent := e;
+    else
       nl.dec := D_MISS;
       nl.vway := w;
       nl.ent := e;
-    else
-      nl.dec := D_WAIT;
-      nl.cause := CAUSE_FULL;
     endif;
+
+    -- held again behind a reservation
+    if nl.dec = D_WAIT & nl.cause = CAUSE_RESV then
+      assert !req[id].held | req[id].older[r0.holder]
+        "a request held behind the reservation is held again by a newer holder";
+      req[id].held := true;
+    elsif nl.dec = D_WAIT then
+      req[id].held := false;
+    endif;
+
+    -- the holder
+    if holder then
+      assert nl.dec != D_WAIT | nl.cause = CAUSE_LOCKS | nl.cause = CAUSE_FULL | nl.cause = CAUSE_ROOM
+        "the reservation holder waits for something other than a lock, an entry or room";
+      if r0.timing & !r0.stalled then
+        assert !all_locked "a miss waiting for a locked set finds a free way once a lock is released";
+      endif;
+      if r0.timing & r0.stalled then
+        assert found "a stalled holder finds a free entry once one has retired";
+      endif;
+    endif;
+
+    -- take, refresh, stall or release the reservation at the end of L
+    if nl.dec = D_WAIT & nl.cause = CAUSE_LOCKS & (holder | !r0.valid) then
+      resv.valid := true;
+      resv.set := s;
+      resv.holder := id;
+      resv.mask := sl.locking;
+      resv.freed := false;
+      resv.stalled := false;
+      if exists x: ent_t do sl.locking[x] & !t0[x].valid endexists then
+        resv.timing := true;
+        resv.age := 0;
+      else
+        resv.timing := false;
+        undefine resv.age;
+      endif;
+    elsif holder & nl.dec = D_WAIT & (nl.cause = CAUSE_FULL | nl.cause = CAUSE_ROOM) then
+      if !r0.stalled then
+        resv.timing := false;
+        undefine resv.age;
+      endif;
+      resv.stalled := true;
+    elsif holder & nl.dec != D_WAIT then
+      for i: park_t do
+        if park[i].st = P_WAIT & park[i].cause = CAUSE_RESV then park[i].released := true; endif;
+      endfor;
+      clear_resv();
+    endif;
+
     if nl.dec != D_WAIT then undefine nl.cause; endif;
     if nl.dec != D_HIT_ENTRY & nl.dec != D_MISS then undefine nl.ent; endif;
     if nl.dec != D_MISS then undefine nl.vway; endif;
     if !nl.hit then undefine nl.hitway; endif;
-    if nl.dec != D_WAIT | nl.cause != CAUSE_CAM then undefine nl.causeent; endif;
+    if nl.dec != D_WAIT | !(nl.cause = CAUSE_CAM | (!RESERVATION & nl.cause = CAUSE_LOCKS)) then
+      undefine nl.causeent;
+    endif;
+    if nl.dec != D_WAIT | nl.cause != CAUSE_RESV then undefine nl.causeholder; endif;
+    undefine nl.cam;
+    undefine nl.cament;
+    undefine nl.lock;
+    undefine nl.locking;
     sw := nl;
     clear_pass(sl);
   endif;
@@ -382,6 +556,7 @@ begin
       rmoves := true;
     endif;
   endif;
+  rholds := sr.valid & !rmoves;
   if rmoves then
     nl := sr;
     nl.row := rows0[s];
@@ -394,19 +569,22 @@ begin
     endfor;
     if !nl.cam then undefine nl.cament; endif;
     for x: way_t do nl.lock[x] := set_locked(t0, s, x); endfor;
+    for x: ent_t do nl.locking[x] := t0[x].valid & set_of(t0[x].line) = s; endfor;
     sl := nl;
     clear_pass(sr);
   endif;
 
-  -- A: oldest eligible parked request first, then the ingress buffer
+  -- A: the holder first, then the oldest eligible parked request, then ingress
   picked := false;
   if !sr.valid then
     for i: park_t do
-      if p0[i].st = P_WAIT & park[i].st = P_WAIT & eligible(p0[i], t0, p0) then
+      if p0[i].st = P_WAIT & park[i].st = P_WAIT & eligible(p0[i], t0, p0, r0, room0) then
         if !picked then
           pid := i;
           picked := true;
-        elsif req[park[pid].id].older[park[i].id] then
+        elsif r0.valid & park[i].id = r0.holder then
+          pid := i;
+        elsif req[park[pid].id].older[park[i].id] & !(r0.valid & park[pid].id = r0.holder) then
           pid := i;
         endif;
       endif;
@@ -416,9 +594,10 @@ begin
       sr.id := park[pid].id;
       sr.parked := true;
       sr.pidx := pid;
-      sr.need := need;
       undefine sr.row;
       park[pid].st := P_FLY;
+      undefine park[pid].woken;
+      undefine park[pid].released;
       req[sr.id].eager := 0;
     elsif ing.cnt > 0 then
       -- room in the park store for every pass in flight that came from ingress
@@ -432,7 +611,6 @@ begin
         sr.id := ing.q[0];
         sr.parked := false;
         undefine sr.pidx;
-        sr.need := need;
         undefine sr.row;
         for i: slot_t do
           if i + 1 < ing.cnt then ing.q[i] := ing.q[i + 1]; endif;
@@ -446,7 +624,7 @@ begin
   -- eligible requests left in the park store
   for i: park_t do
     if park[i].st = P_WAIT & p0[i].st = P_WAIT then
-      if eligible(p0[i], t0, p0) then
+      if eligible(p0[i], t0, p0, r0, room0) then
         assert req[park[i].id].eager < MAX_EAGER "an eligible request is not looked up";
         req[park[i].id].eager := req[park[i].id].eager + 1;
       else
@@ -463,9 +641,16 @@ begin
     endfor;
     for r: req_t do req[id].older[r] := req[r].live; endfor;
     req[id].live := true;
-    req[id].line := (arrive - 1) / 2;
-    req[id].kind := ((arrive - 1) % 2 = 0) ? RD : EV;
+    if SCRIPT then
+      req[id].line := scripted_line(step);
+      req[id].kind := RD;
+      step := (step = 6) ? 4 : step + 1;
+    else
+      req[id].line := (arrive - 1) / 2;
+      req[id].kind := ((arrive - 1) % 2 = 0) ? RD : EV;
+    endif;
     req[id].eager := 0;
+    req[id].held := false;
     ing.q[ing.cnt] := id;
     ing.cnt := ing.cnt + 1;
   endif;
@@ -474,6 +659,30 @@ begin
   if ret != NT then
     undefine trk[ret];
     trk[ret].valid := false;
+  endif;
+
+  room := space;
+
+  -- Cycles since the holder's wait could end, not counting those in which R
+  -- holds a pass. A stalled holder counts only cycles in a row with room.
+  if resv.valid then
+    if resv.timing & !resv.stalled then
+      if !rholds then
+        assert resv.age < LOCK_BOUND "a miss waiting for a locked set is looked up within LOCK_BOUND cycles of a lock release";
+        resv.age := resv.age + 1;
+      endif;
+    elsif resv.timing then
+      if !room0 then
+        resv.age := 0;
+      elsif !rholds then
+        assert resv.age < FULL_BOUND "a stalled holder is looked up within FULL_BOUND cycles of a free entry and room";
+        resv.age := resv.age + 1;
+      endif;
+    elsif (!resv.stalled & mask_freed(resv, trk))
+          | (resv.stalled & exists x: ent_t do !trk[x].valid endexists) then
+      resv.timing := true;
+      resv.age := 0;
+    endif;
   endif;
 endrule;
 endruleset;
@@ -502,7 +711,10 @@ begin
   clear_pass(sr);
   clear_pass(sl);
   clear_pass(sw);
+  clear_resv();
+  room := true;
   drain := false;
+  step := 0;
 endstartstate;
 
 -- DRAIN
@@ -526,7 +738,7 @@ endrule;
 -- PROPERTIES
 invariant "a parked request whose cause has gone is eligible"
   forall i: park_t do
-    (park[i].st = P_WAIT & cause_gone(park[i])) -> eligible(park[i], trk, park)
+    (park[i].st = P_WAIT & cause_gone(park[i])) -> eligible(park[i], trk, park, resv, room)
   endforall;
 
 invariant "one way per line"
@@ -548,3 +760,35 @@ invariant "an entry's line is installed in its way"
       (rows[set_of(trk[x].line)].way[trk[x].way].v
        & rows[set_of(trk[x].line)].way[trk[x].way].tag = trk[x].line)
   endforall;
+
+invariant "a request held behind a released reservation is eligible"
+  forall i: park_t do
+    (park[i].st = P_WAIT & park[i].cause = CAUSE_RESV & park[i].released)
+      -> eligible(park[i], trk, park, resv, room)
+  endforall;
+
+invariant "only the holder waits for the locks of a set"
+  RESERVATION ->
+    forall i: park_t do
+      (park[i].st = P_WAIT & park[i].cause = CAUSE_LOCKS) -> (resv.valid & resv.holder = park[i].id)
+    endforall;
+
+invariant "the holder is a live read of the reserved set"
+  resv.valid ->
+    (req[resv.holder].live & req[resv.holder].kind = RD & set_of(req[resv.holder].line) = resv.set);
+
+invariant "the holder's line is in no entry"
+  resv.valid -> forall e: ent_t do !matches(trk[e], req[resv.holder].line) endforall;
+
+-- COVERAGE
+cover "a miss takes the reservation"
+  resv.valid;
+
+cover "a lock of the reserved set is free"
+  resv.valid & resv.timing & !resv.stalled;
+
+cover "a request waits behind the reservation"
+  exists i: park_t do park[i].st = P_WAIT & park[i].cause = CAUSE_RESV endexists;
+
+cover "a request behind the reservation sees it released"
+  exists i: park_t do park[i].st = P_WAIT & park[i].cause = CAUSE_RESV & park[i].released endexists;

@@ -20,7 +20,8 @@ Frozen RTL
 ----------
 
 On commit 72e2085 the miss waited on the lowest-numbered entry that locked its set, as the
-specification then said, while the other 15 ways were locked again and again by newer requests:
+specification then said, while the other 15 ways were locked again and again by newer requests.
+The first version of the case gave:
 
 .. code-block:: text
 
@@ -36,6 +37,19 @@ Its wait was bounded by that entry alone, however often the other ways drained. 
 with the simulator options that the sign-off command uses for its bench (seed 1, ``+test=limits``),
 and every other case and run passed.
 
+The case as committed checks the specification's bound instead: the miss's READ must leave within
+12 cycles of the first answer of an entry that locked the set (8 cycles after the retirement, two
+holds in R and two cycles to the pins). On the frozen RTL it fails the same way, and so do the two
+stalled-holder cases:
+
+.. code-block:: text
+
+   [6055] locked_set_progress: 1175 requests to the set after the miss, its READ 3064 cycles after it and 3010 after the first answer of a locking entry
+   [6055] CHECK FAIL locked_set_progress: READ of the miss 3010 cycles after the first answer of a locking entry, bound 12 (8 after the retirement, 2 holds in R, 2 to the pins)
+   [6055] CHECK FAIL locked_set_progress: 585 invalidates or downgrades for requests to set 1ea later than the miss, sent before its READ
+   [8480] CHECK FAIL locked_set_stall_mem: 65 READs or invalidates of other passes while the holder waited for memory room, the first 21 cycles after the first locking entry answered (bound 12)
+   [10123] CHECK FAIL locked_set_stall_entry: 19 READs or invalidates of other passes while the holder waited for an entry, the first 166 cycles after the first locking entry answered (bound 12)
+
 Set reservation
 ---------------
 
@@ -47,17 +61,21 @@ is looked up again once the first locking entry retires:
 
    [6055] locked_set_progress: 1176 requests to the set after the miss, its READ 64 cycles after it and 10 after the first answer of a locking entry
    [6220] case locked_set_progress: pass
+   [8333] locked_set_stall_mem: 9 rival messages in the 100 cycles before the first locking entry answered, 21 rivals waiting through the holder's wait, 11 of them sent in it, holder's READ 161 cycles after that answer and 11 after the credits resumed
+   [9817] locked_set_stall_entry: 20 rivals waiting through the holder's wait, 8 of them sent in it, holder's READ 166 cycles after the first locking entry answered and 16 after the fills were let go
 
-The case now also checks the specification's bound from the first answer of a locking entry to the
-miss's READ, and a younger request to the miss's line that must complete after it. Two further cases
-make the holder wait for memory room (``locked_set_stall_mem``) and for a tracker entry
-(``locked_set_stall_entry``) with misses and invalidating hits running in both banks.
+The case also sends a younger request to the miss's line, which must complete after it. The two
+stalled-holder cases make the holder wait for memory room (``locked_set_stall_mem``) and for a tracker
+entry (``locked_set_stall_entry``) with misses and invalidating hits running in both banks. Rivals
+that arrive during the holder's wait are held, and none of their READs or invalidates leaves from 12
+cycles after the first locking answer until the holder's READ.
 
 ==============================  ==================  ==================
 figure                          frozen RTL          set reservation
 ==============================  ==================  ==================
-miss READ after its request     3,060 cycles        64 cycles
-later invalidates before it     622                 0
+miss READ after its request     3,064 cycles        64 cycles
+READ after first locking answer 3,010 cycles        10 cycles
+later invalidates before it     585                 0
 ``req_per_kcycle`` (workload)   994                 994
 ``hit_latency_cycles``          7                   7
 ==============================  ==================  ==================
