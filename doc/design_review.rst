@@ -150,3 +150,71 @@ Both now have bench cases too (``wb_crosses_inv`` and ``inv_passes_hit_response`
      - medium
      - ``csr_phase`` has its own flip-flop, low in control reset. High marks the edge, and the bus takes no transfer before the first marked edge.
      - ``test=ctrl_reset`` (``phase_marks_edges``), ``make reset-x``
+
+Review of the set reservation
+-----------------------------
+
+The set reservation changes the architecture after the freeze, so the requirements, the plan, the interface specification and the proposed change were given to a reviewer who had not written it, before the RTL was changed.
+The review worked concrete cases through the proposal, cycle by cycle where it mattered, and ran a small copy of the tracker's free-entry offer.
+Six of its amendments were taken into the rules before the RTL was written: the reservation is taken and released at the end of L, a held request records the holder and wakes once the reservation is free or has passed to another holder, the stalled bit clears only at release or core reset, the holder goes first in its bank's arbiter, held requests rank with the parked ones while the direct path of their bank is closed, and a single free entry is offered to the stalled holder's bank.
+The bench statement of the proposal (no later request to the set is invalidated before the miss's READ, counted from the miss's arrival) broke, because the miss can first wait for room without the reservation, and it now counts from the lookup that finds every way locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 35 10 34
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - F20
+     - deadlock against the entries that hold the locks
+     - Entries wait only for acks, completions and egress credits. A core holds an invalidate only for the grant of a request that has already passed, so no locking entry waits on a held request.
+     - holds
+     - ``model/dir_msg.m`` (drains with the reservation), ``locked_set_progress``
+   * - F21
+     - a second fully locked set in the same bank (32 to 40 entries)
+     - A held request could miss a short release, two holders could be written, and a new miss could overtake a woken one. The first two are closed by the amendments. A newer miss can still take a released reservation while the older held request is between W and the pool.
+     - open
+     - ``model/dir_pipe.m`` fixed-order run (fails), not reachable at 24 entries
+   * - F22
+     - both banks' reservations held and stalled
+     - Holders are exempt from the stall rule, so the two never wait on each other, and the single free entry goes to the stalled banks by turns.
+     - holds
+     - argument only, needs 32 entries
+   * - F23
+     - holder still in the ingress buffer because the park store is full
+     - An eligible holder that is not parked lost to every parked request of its bank. The holder now goes first.
+     - holds
+     - argument, the pipeline model always parks a waiting pass
+   * - F24
+     - when the stalled bit clears, and a core reset in mid-wait
+     - If it cleared on re-dispatch, other passes could take the entry before the holder's lookup, and a stale bit after reset would hold every pass that needs an entry. It clears only at release or core reset.
+     - holds
+     - ``locked_set_stall_entry``, core reset during a stalled reservation (``test=core_reset``), ``model/dir_pipe.m``
+   * - F25
+     - one free entry offered to one bank while the holder waits for an entry
+     - With the old offer the entry could go to the other bank in every cycle. It is now offered to the stalled holder's bank, and withheld after a busy L stage only if that pass may take it.
+     - holds
+     - ``locked_set_stall_entry``
+   * - F26
+     - holder waiting for memory or invalidate room
+     - Every pass that needs room also needs an entry, so while the holder is stalled only the tracker's own bounded writes use the room.
+     - holds
+     - ``locked_set_stall_mem``, ``model/dir_pipe.m`` (egress room as an input)
+   * - F27
+     - control reset in mid-wait
+     - The reservation is core-domain state and the control reset leaves traffic undisturbed, as the specification requires.
+     - holds
+     - argument only
+   * - F28
+     - sustained workload and hit latency
+     - Only passes to a fully locked set, and passes that need an entry while a holder is stalled, are held. Plain hits never are.
+     - holds
+     - ``test=workload`` (994 requests per 1000 cycles), ``test=latency`` (7 cycles)
+   * - F29
+     - the holder's wake-up through the entry mask
+     - A mask entry can retire in the holder's R cycle and be reused three cycles later. The mask is loaded at the end of L and the wake is sticky, so it is seen.
+     - holds
+     - ``model/dir_pipe.m``
