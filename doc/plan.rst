@@ -720,11 +720,11 @@ Each run is selected with ``test=NAME``.
    * - ``castout``
      - back-invalidation, dirty victims and dirty acks, reads of an owned line and of a victim line during its back-invalidation, writebacks and evictions of a victim line that wait for the entry, and retirement in the cycle a matching request is in R
    * - ``limits``
-     - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store and fully locked sets
+     - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store, a miss to a fully locked set while other cores keep reading its lines (the bound after the first lock drains), its holder stalled for memory room and for an entry, memory room counted with credits withheld and returned one at a time, a full data-bank queue, and WRITEs taken in turn
    * - ``errors``
-     - parity injection corrupting one pass, stray acks and completions, reserved opcodes, error log and interrupt
+     - parity injection corrupting one pass (counted and logged once, also with the bank idle after it), stray acks and completions, reserved opcodes, error log and interrupt
    * - ``core_reset``
-     - ``rst_core_n`` in mid-traffic with the link models reset alike, and a request in the first cycle after the credits return
+     - ``rst_core_n`` in mid-traffic with the link models reset alike, a request in the first cycle after the credits return, and a reset while a reservation holder is stalled
    * - ``ctrl_reset``
      - ``rst_ctrl_n`` in mid-traffic with traffic undisturbed, and a register access in the first cycle after it
    * - ``registers``
