@@ -59,7 +59,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
 FLOW_VARS = "$(TOOL_VERSIONS)" "$(THREADS)" "$(PLATFORM_DIR)" "$(VTS)" "$(FLOW_SDC)"
 
 .PHONY: all synth floorplan place cts groute route eco final gds place-timing flow-ci check-floorplan \
-	check-floorplan-case check-clocks check-clocks-case check-layout macro-margins layout-images signoff signoff-iter \
+	check-floorplan-case check-clocks check-clocks-case check-layout macro-margins pin-tables layout-images signoff signoff-iter \
 	eco-rev check-eco-layout check-eco-layout-case check-eco-clocks check-eco-clocks-case check-eco-tree \
 	check-eco-tree-case signoff-eco-iter handoff check-handoff-case clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -304,6 +304,11 @@ macro-margins: $(FINAL)/$(DESIGN_TOP).def
 	    $(PNR_RUN) flow/macro_margins.tcl 2>&1 | grep -E "^(corner|setup|hold|macro|register)" || exit 1; \
 	done
 
+# Pin tables of both revisions for the integration notes, generated from their routed layouts.
+pin-tables: $(FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(ECO_LEVEL).def scripts/pin_table.py
+	python3 scripts/pin_table.py $(FINAL)/$(DESIGN_TOP).def --level $(DESIGN_TOP) -o doc/pins_$(DESIGN_TOP).rst
+	python3 scripts/pin_table.py $(ECO_FINAL)/$(ECO_LEVEL).def --level $(ECO_LEVEL) -o doc/pins_$(ECO_LEVEL).rst
+
 check-layout: $(FINAL)/$(DESIGN_TOP).def
 	$(call floorplan_check,$(FINAL)/$(DESIGN_TOP).def)
 
@@ -407,7 +412,8 @@ $(HANDOFF)/$(1)/$(1).v: $(2)/$(1).def
 	@mkdir -p $$(@D)
 	cp $(2)/$(1).v $$@
 
-$(HANDOFF)/$(1)/$(1).spef: $(2)/$(1).def
+# The kit has one set of extraction rules, so the parasitics of both corners come from one extraction.
+$(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_ff.spef: $(2)/$(1).def
 	@mkdir -p $$(@D)
 	cp $(2)/$(1).spef $$@
 
@@ -425,7 +431,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/$(1).def flow/handoff_sdc.tcl $(3)/%.sdc $(SDC_
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_model,$(1),$(2),$(3),$(mode),$(corner)))))
 
-$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef $(HANDOFF_MODES:%=_%.sdc) \
+$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _ss.spef _ff.spef $(HANDOFF_MODES:%=_%.sdc) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode)_ss.lib _$(mode)_ff.lib))
 endef
 
