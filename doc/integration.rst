@@ -1,10 +1,21 @@
 Pujili-DIR integration notes
 ============================
 
-The directory slice ``dir_slice`` is a flat hard block in ASAP7, with a die of 300.3 x 216.0 um (core 296.0 x 211.7 um) and 18 SRAM macros inside.
+The directory slice ``dir_slice`` is a flat hard block in ASAP7 with 18 SRAM macros inside.
 It connects to the mesh stop on the south edge, the memory side on the west edge, the data bank on the east edge and the tile's control and test signals on the north edge.
 The ECO revision ``dir_slice_eco`` is identical except for its mesh-stop budgets and the data-bank command pins, which move to the north edge.
 Messages, credits and registers are defined in the interface specification.
+
+Outline
+-------
+
+Both revisions have the same outline, which the tile reserves for the slice.
+
+* Die: 300.348 x 216.000 um (64,875 um2), origin at its south-west corner.
+* Core: 296.028 x 211.680 um (5,482 sites by 784 rows), 2.16 um inside the die on every side.
+* Keep-out for the tile's process and thermal monitor: 20 x 20 um from (152.16, 137.16) to (172.16, 157.16) in die coordinates.
+  It holds no cell and no signal wire on M1 to M7; the M8 and M9 supply straps pass over it.
+* Signal routing uses M2 to M7. M8 and M9 carry only the supply straps, so the tile can route over the slice on its own layers above M9 only.
 
 Pins
 ----
@@ -44,7 +55,8 @@ Pins
 
 The mesh pins are placed along the south end of the centre column, the memory pins on the west arm and the base revision's data-bank pins on the east arm.
 In the ECO revision the data-bank pins are on the north edge east of the centre column, in the data bank's pin order.
-Exact pin layers and positions are in the LEF of each revision.
+Every pin of each revision, by edge and in order along it, with its layer and position, is listed in ``doc/pins_dir_slice.rst`` and ``doc/pins_dir_slice_eco.rst``, which ``make pin-tables`` generates from the routed layouts.
+The signal pins are on M4 (west and east edges) and M5 (south and north edges).
 Each mesh-stop and memory-side pin has a flip-flop next to it and no logic in front of it.
 
 Data-bank pins in the ECO revision
@@ -107,7 +119,7 @@ The behaviour of each reset is stated in the interface specification, section Re
 Scan
 ----
 
-The slice has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``.
+The slice has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, of 1,670 or 1,671 flip-flops each (13,365 in all in both revisions).
 In shift, ``scan_en`` and ``test_mode`` are both 1 and ``clk`` carries the 100 MHz shift clock.
 ``test_mode`` opens all clock gates, including the one that makes ``clk_ctrl``, so all flip-flops shift on the one clock.
 Both resets should be held inactive while shifting.
@@ -166,22 +178,32 @@ The cell name is ``dir_slice`` in every view of both revisions, so either revisi
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 24 46 30
 
    * - file
      - contents
+     - made by
    * - ``LEVEL.gds``
      - full layout with the standard cells merged in; the memories are left as empty cells
+     - the GDS merge of the flow (``scripts/merge_gds.py``), copied
    * - ``LEVEL.lef``
      - abstract with the signal pin shapes, obstructions over the whole die on M1 to M8 (the keep-out included), and the supply pins
-   * - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
-     - timing model of the block in the ``func`` mode at SS and at FF, each written alone
+     - the router's abstract writer (``flow/handoff_abstract.tcl``), then ``scripts/abstract_lef.py`` for the supply pins
+   * - ``LEVEL_func_ss.lib``, ``LEVEL_func_ff.lib``
+     - timing model of the block in the ``func`` mode at SS and at FF
+     - ``flow/handoff_model.tcl``, one corner a session
+   * - ``LEVEL_shift_ss.lib``, ``LEVEL_shift_ff.lib``
+     - timing model of the block in scan shift at SS and at FF, for the tile's test timing
+     - ``flow/handoff_model.tcl``, one corner a session
    * - ``LEVEL.v``
      - Verilog netlist after routing, with the scan chains stitched
-   * - ``LEVEL.spef``
-     - extracted parasitics of the routed block, one file for both corners
+     - the flow's final stage, copied
+   * - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+     - extracted parasitics of the routed block for each sign-off corner; the kit has one set of extraction rules, so both files hold the same extraction
+     - the flow's final stage, copied
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as sign-off reads them, written out in full
+     - ``flow/handoff_sdc.tcl``
 
 The supply pins of the abstract are the 24 connection points listed in the Pujili-DIR specification, section Supply connection points: for each bump, 16 um of the M9 strap of its net under the pad.
 The rest of each M9 strap is an obstruction, so the tile's grid can only connect at these points.
@@ -189,7 +211,28 @@ The rest of each M9 strap is an obstruction, so the tile's grid can only connect
 The timing models contain the clock tree's delay from ``clk`` to the registers.
 They leave out the driving cells of our constraints and our 5% derates, because the tile applies its own.
 The data-bank command's clock-to-output grows from the base to the ECO revision with its longer pin wires.
+The shift models hold ``scan_en`` and ``test_mode`` at 1, as the shift mode does, so they describe the scan paths at the 100 MHz shift clock.
 
 The port delays in the written SDC count from one register clock pin near the mean clock arrival (``-reference_pin``), as in our sign-off, so they hold for the netlist of the same revision only.
 
-The ECO revision is also delivered as the script that produces it from the base database (``flow/eco_revision.tcl``).
+Every figure that involves a memory rests on the memories' typical-only timing view with a 10% derate (clock-to-output, setup and hold at the memory pins).
+The timing models therefore carry estimates on every path that starts or ends at a memory, and so do the power figures, which count each memory at the fixed power that the specification gives it.
+
+ECO revision script
+-------------------
+
+The ECO revision is also delivered as the script that makes it from the routed base, so that it can be made again on a later base.
+It consists of ``flow/eco_revision.tcl``, the revision's constraints in ``constraints/eco/`` and the data bank's pin order, which is written in the script (``dbk_cmd_valid`` first, then ``dbk_cmd_data[23]`` down to ``dbk_cmd_data[0]``, west to east).
+
+To run it, build the base to its final layout and then the revision:
+
+.. code-block:: text
+
+   make final      # base: build/flow/final/dir_slice.{odb,def,v,spef}
+   make eco-rev    # revision: build/eco/final/dir_slice_eco.{odb,def,v,spef,gds}
+
+The script reads the base database, moves the 25 data-bank pins to the north edge in the data bank's order, removes the wires of their nets only and routes them again, and resizes the data-bank output buffers in place for the longer pin wires.
+It times the revision with the mesh-stop budgets of 560 ps in and 580 ps out from ``constraints/eco/``, and it reports the cells it added, moved, resized and removed against the base.
+It keeps the macros and their places, every other pin, every clock buffer and clock gate with its master and place, every flip-flop on its clock leaf, and every other cell's place.
+``make check-eco-layout`` and ``make check-eco-tree`` check the pin order and the clock tree against the base, cell for cell.
+
