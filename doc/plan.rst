@@ -472,16 +472,40 @@ The sign-off configuration adds the core's offset in the die (2.16 um).
 Clock tree
 ----------
 
-The clock pin is at the north centre, near (141, 201).
-A trunk runs south along the centre column, west of the keep-out, to its middle near (141, 100).
-From there an H-tree branches west and east along the arms to the middle of each side, north and south to the quad centres, and then to the two channels of each quad.
-The centre column's logic is fed from the trunk, and the ``clk_ctrl`` gate sits near the register block at its north end.
+The clock pin is at the north centre of the die.
 
 * Insertion delay from the pin is at most 350 ps for ``clk_core`` and 420 ps for ``clk_ctrl``, to match the tile's other blocks.
 * Skew is at most 80 ps among all sinks of a domain, macros included.
 * Macro clock pins may be clocked early within that skew, which gives hold margin at the macro inputs and setup margin on the read data.
 * Clock wires are routed on M5 to M7 with a non-default rule of double width and double spacing.
 * The tracker's gate enables come from W's registers, so no L-stage path ends at a clock gate.
+
+The first plan drew a trunk down the centre column to the middle of the band and an H-tree from there to the arms, the quads and their channels.
+The tree as built keeps the trunk and lets the tree builder choose the branches, with four structures of our own around it (``flow/cts.tcl``):
+
+* Memory clock buffers. Each channel end (the tag and core-valid macros of one way group) and each LRU macro gets a BUFx8 beside its clock pins before the tree is built, ten in all, placed in the way group's region.
+  The tree builder takes them as leaf gates and balances them with the registers, where the pins alone got a macro tree of their own up to 150 ps late.
+* Early memory clocks. Where the stage above a memory buffer drives nothing else, the buffer moves up one stage if that brings it nearer 20 ps before the registers' mean.
+* Split slow leaves. A leaf buffer whose registers stand along a narrow channel gets a twin on the same input net for the far half of its registers, so that both keep the latency of their level (31 leaves in the routed layout).
+* Double-width trunk and branches. The nets from the pin down to the leaf nets carry the double-width, double-spacing rule (69 nets), and the leaves keep the default rule, since they reach the registers' pins in full rows.
+
+The first levels of the routed tree (``reports/cts/tree_top.rpt``, die coordinates in um) are:
+
+=====  ==========  ===============  ==============================================================
+level  cell        place            role
+=====  ==========  ===============  ==============================================================
+0      BUFx24      (145.8, 213.6)   root at the pin
+1      BUFx16f     (137.2, 113.4)   end of the trunk, in the middle band west of the keep-out
+2      BUFx8       (65.3, 87.5)     west arm, toward the south-west quad
+2      BUFx12      (108.4, 122.6)   west edge of the centre column, toward the north-west quad
+2      BUFx4       (127.4, 112.3)   centre of the band
+2      BUFx16f     (134.7, 52.9)    south part of the centre column and the south quads
+2      BUFx16f     (166.9, 127.4)   east arm, toward the east quads
+2      BUFx4       (176.5, 165.8)   north-east part of the centre column
+=====  ==========  ===============  ==============================================================
+
+The tree has seven levels at most.
+We kept it rather than build the H-tree, because it meets insertion delay and skew with margin at every corner and its trunk ends where the plan put the H-tree's root, so an H-tree of our own would gain no target.
 
 Budgets
 -------
