@@ -175,9 +175,9 @@ The bench statement of the proposal (no later request to the set is invalidated 
      - ``model/dir_msg.m`` (drains with the reservation), ``locked_set_progress``
    * - F21
      - a second fully locked set in the same bank (32 to 40 entries)
-     - A held request could miss a short release, two holders could be written, and a new miss could overtake a woken one. The first two are closed by the amendments. A newer miss can still take a released reservation while the older held request is between W and the pool.
-     - open
-     - ``model/dir_pipe.m`` fixed-order run (fails), not reachable at 24 entries
+     - A held request could miss a short release, two holders could be written, and a new miss could overtake a woken one. The first two are closed by the amendments. The pipeline model then showed a newer miss taking a released reservation while the older held request was between W and the pool, and a miss is now refused a free reservation while an older request of its bank is held behind it.
+     - holds
+     - ``model/dir_pipe.m`` fixed-order run and its variant, not reachable at 24 entries
    * - F22
      - both banks' reservations held and stalled
      - Holders are exempt from the stall rule, so the two never wait on each other, and the single free entry goes to the stalled banks by turns.

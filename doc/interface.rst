@@ -349,7 +349,7 @@ Each bank has one reservation, and the miss holds it until its pass proceeds.
 * While the set is reserved, no other request to it takes a tracker entry or a way. Requests that need no entry (a plain hit, WB, EVC) are not held.
 * While the holder waits for a tracker entry or egress room, no other request that needs an entry proceeds in either bank, except a pass that was already in L when that wait began, and a single free entry is offered to the holder's bank.
 * The holder is looked up again, with a free way, within 8 cycles after the first of the entries that locked its set retires, plus one cycle for each cycle in which its bank cannot start a pass for want of response or data-bank room or its bank's R stage holds a pass.
-* A request held by a reservation is eligible again once the reservation is free or has passed to another holder. Such requests and the holder are taken before new requests of their bank.
+* A request held by a reservation is eligible again once the reservation is free or has passed to another holder. Such requests and the holder are taken before new requests of their bank, and a miss does not take a free reservation while an older request of its bank is held by that bank's reservation, so a released reservation goes to the oldest request held behind it.
 
 So the locks of a reserved set drain, because their entries wait only for acks, completions and egress credits, and none of these waits on a request that has not passed.
 A core reset clears both reservations.

@@ -6,7 +6,7 @@ The chip has 32 slices over 16 MB of LLC, so a slice tracks 512 KB, which is 8,1
 For each line the slice keeps the tag, the MESI state and a 32-bit core-valid vector.
 The line data is held by the data bank next to the slice, and the slice tells the data bank which set and way to use with a 24-bit command.
 
-We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 81,000 placed cells (see Budgets, Cell count).
+We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 82,000 placed cells (see Budgets, Cell count).
 A second revision (``dir_slice_eco``) changes only I/O timing and the data-bank pin edge, and is made by an ECO on the routed database.
 
 Messages, credits, states, lookup outcomes, ordering rules, registers and resets as seen at the ports are defined in the interface specification.
@@ -216,7 +216,7 @@ Each bank therefore holds one set reservation: the row, the holder's pool index,
 * The holder releases the reservation when its pass proceeds, at the end of L. The stalled bit clears only then or at a core reset.
 * The arbiter takes an eligible holder before every other request of its bank, and ranks requests held by a reservation with the parked ones.
   While any of them waits, new requests of that bank go through the pool instead of the direct path.
-  A newer miss can still take a released reservation ahead of an older held request that is between its W stage and the pool; this needs two fully locked sets and is open (Protocol and pipeline models).
+* A miss that finds all ways locked while its bank holds no reservation does not take it if an older request of the bank waits on that bank's reservation. It waits as a held request instead and is eligible at once, so a released reservation goes to the oldest request held behind it, even one that is still between its W stage and the pool.
 
 The locks drain because tracker entries wait only for acks, completions and egress credits, and a core holds an invalidate only for a grant of a request that has already passed.
 At 24 entries only one set of the slice can be fully locked at a time (16 + 16 > 24). At 32 to 40 entries a second set in the same bank waits for the reservation.
@@ -518,7 +518,7 @@ Area
 * Core: (23,034 + 7,000) / 0.53 + 400 um2 of keep-out = about 57,100 um2.
   At 1.4:1 this is about 283 x 202 um.
   We use 282 x 201 um, which gives 30,034 / (56,682 - 400) = 53.4% over the core less the keep-out.
-* The first synthesis at 24 entries gave 9,926 um2 of cells, and the same definition gave a core of 296.028 x 211.68 um (5,482 sites by 784 rows), a die of 300.35 x 216.0 um with the 2.16 um margin.
+* The first synthesis at 24 entries gave about 9,900 um2 of cells, and the same definition gave a core of 296.028 x 211.68 um (5,482 sites by 784 rows), a die of 300.35 x 216.0 um with the 2.16 um margin.
   That outline is now fixed, since the tile reserves it for the slice, and the floorplan no longer sizes the core from the netlist.
   The die is 64,875 um2, within the specification's 64,900 um2.
 
@@ -526,8 +526,8 @@ Cell count
 ~~~~~~~~~~
 
 The requirements' 50,000 placed cells was an estimate made before the RTL existed, from about 10,000 flip-flops and 40,000 other cells.
-At ``TRK_ENTRIES`` = 24 the slice places about 81,000 cells, and every one of them serves the function.
-The breakdown below is that of the routed layout, without tap and filler cells.
+At ``TRK_ENTRIES`` = 24 the slice places about 82,000 cells, and every one of them serves the function.
+The breakdown below is that of the routed layout of commit f1319e7, without tap and filler cells.
 
 .. list-table::
    :header-rows: 1
@@ -537,26 +537,26 @@ The breakdown below is that of the routed layout, without tap and filler cells.
      - cells
      - where they come from
    * - scan flip-flops
-     - 13,247
+     - 13,365
      - the request pool with its age matrix (32 entries), the tracker (24 entries of line, victim line, way, requester and ack mask), the registered L words of both banks and the egress queues
    * - inverters
-     - 15,277
+     - 14,443
      - mostly at flip-flop outputs, because the kit's scan flip-flop has only an inverted output and every register keeps its polarity
    * - buffers
-     - 7,768
+     - 8,564
      - clock tree, hold repair at SS and FF, and repair of long nets
    * - clock gates and ties
      - 138
      - clock gates of the tracker entries, pool entries, L words and register block
    * - other logic
-     - 44,536
+     - 45,596
      - compare, select and decision logic, most of it reading every tracker entry or pool entry
    * - total
-     - 80,966
+     - 82,106
      - 
 
 Each tracker entry costs about 1,010 placed cells: about 370 in the entry itself and the rest in the logic that reads every entry's state (CAM, lock masks, free-entry choice, wake-up and the message arbiters).
-The flip-flops alone, with their inverters, come to about 28,500 cells, more than half the estimate.
+The flip-flops alone, with their inverters, come to about 27,800 cells, more than half the estimate.
 
 L stage at SS
 ~~~~~~~~~~~~~
@@ -639,7 +639,7 @@ It is a script run on the routed base database, with its own sign-off configurat
 * The RTL does not change.
 * The macros and all other pins stay where they are.
 * The clock tree matches the base cell for cell, with clock buffers, clock gates and their placement unchanged and every flip-flop on its base leaf.
-* At most 2% of the standard-cell instances, about 1,600 at 81,000 cells, are added or moved.
+* At most 2% of the standard-cell instances, about 1,600 at 82,000 cells, are added or moved.
 
 Protocol and pipeline models
 ----------------------------
@@ -668,16 +668,16 @@ message      2 cores, 2 lines in 1 way, 2 entries, 2 writes per line            
 message      3 cores, 1 line                                                               42 k       0 s
 pipeline     3 lines in 2 sets of 1 way, 2 entries, park store 2, egress room              2.4 M      179 s
 pipeline     as above with 1 entry, so that the holder stalls for an entry                 1.1 M      60 s
-pipeline     4 lines, both sets fully lockable, 1 ingress place, no egress room            4.4 M      271 s
-pipeline     5 lines, park store 3, a fixed arrival order                                  13 k       0 s, fails
+pipeline     4 lines, both sets fully lockable, 1 ingress place, no egress room            4.4 M      296 s
+pipeline     5 lines, park store 3, a fixed arrival order                                  545 k      46 s
 ===========  ===========================================================================  ==========  ======
 
-The last run fails, and this is open.
-Two sets of one bank are fully locked, H holds the reservation for one and P, a miss to the other, is held behind it.
-In the cycle H proceeds and releases, P is still in W and not yet eligible, so a newer miss X to H's set is dispatched, finds the set locked again behind H's new entry and takes the reservation, and P is held again.
-A stream of such misses can repeat this at every release.
+The fixed-order run first failed.
+Two sets of one bank were fully locked, H held the reservation for one and P, a miss to the other, was held behind it.
+In the cycle H proceeded and released, P was still in W and not yet eligible, so a newer miss X to H's set was dispatched, found the set locked again behind H's new entry and took the reservation, and P was held again.
+A stream of such misses could repeat this at every release.
 Two fully locked sets need 32 tracker entries, so the case cannot arise at ``TRK_ENTRIES`` = 24, the built size, but the range of the parameter allows it.
-One fix is to refuse the reservation to a miss that is younger than the oldest request of its bank held behind a reservation.
+A miss is now refused the reservation while an older request of its bank is held behind it (Set reservation), and the run passes; its variant without that rule fails again.
 The variant without the reservation fails the bound check after 12 cycles: a newer hit to the locked line takes the freed entry and locks the way again before the waiting miss is looked up.
 
 The models leave out credits and the room at A, resets, parity, the second bank (with the stall across banks and the offer of a free entry) and the 16-way tree.
@@ -722,6 +722,8 @@ From here on an RTL change needs a reason from a report, a review finding or a f
      - bench case ``locked_set_progress`` failed on the frozen RTL: the miss was never answered while other cores kept reading the 16 owned lines of its set (record in ``runs/locked_set.rst``)
    * - the tracker's memory, response and data-bank arbiters take requesters in turn (``dir_rr_arb``)
      - bench case ``write_turns`` failed on the frozen RTL: the arbiter marked the requesters below the last grant instead of those above it, so it always took the lowest-numbered entry (WRITEs left as 17 to 22, then 0 while entry 23 waited)
+   * - a miss is refused a free reservation while an older request of its bank is held behind it
+     - the pipeline model's fixed-order run failed: a newer miss took the released reservation ahead of a held request still on its way to the park store (Protocol and pipeline models)
 
 Verification
 ------------

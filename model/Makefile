@@ -39,7 +39,7 @@ pipe_sets: $(BUILD)/dir_pipe_sets
 	grep -E "states, .* rules fired" $(BUILD)/dir_pipe_sets.log
 
 # reads in a fixed order with a park store of 3, where a stream of misses to
-# one set can pass a request held behind the reservation
+# one set must not pass a request held behind the reservation
 pipe_script: $(BUILD)/dir_pipe_script
 	$(BUILD)/dir_pipe_script > $(BUILD)/dir_pipe_script.log 2>&1 || { tail -40 $(BUILD)/dir_pipe_script.log; exit 1; }
 	grep -q "No error found" $(BUILD)/dir_pipe_script.log
@@ -78,9 +78,9 @@ $(BUILD)/dir_pipe_sets: dir_pipe.m dir_pipe_sets.m
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
 # a fixed arrival order never drains, so the deadlock check is off
-$(BUILD)/dir_pipe_script: dir_pipe.m
+$(BUILD)/dir_pipe_script: dir_pipe.m dir_pipe_sets.m
 	mkdir -p $(BUILD)
-	sed 's/^  NL: 3; /  NL: 5; /; s/^  NP: 2; /  NP: 3; /; s/^  EGRESS: true;/  EGRESS: false;/; s/^  SCRIPT: false;/  SCRIPT: true;/' $< > $@.m
+	sed 's/^  NL: 3; /  NL: 5; /; s/^  NP: 2; /  NP: 3; /; s/^  EGRESS: true;/  EGRESS: false;/; s/^  SCRIPT: false;/  SCRIPT: true;/' dir_pipe.m | cat - dir_pipe_sets.m > $@.m
 	$(RUMUR) $(RUMUR_FLAGS) --deadlock-detection off --output $@.c $@.m
 	$(CC) $(CFLAGS) -o $@ $@.c -lpthread
 
@@ -96,3 +96,4 @@ variants:
 	./variant.sh dir_pipe.m wake_on_valid stuttering 's/^  WAKE_ON_LINE: true;/  WAKE_ON_LINE: false;/; s/^  NP: 2; /  NP: 3; /' "cause has gone is eligible"
 	./variant.sh dir_pipe.m line_order stuttering 's/^  ORDER_FIX: true;/  ORDER_FIX: false;/' "out of arrival order"
 	./variant.sh dir_pipe.m reservation stuttering 's/^  RESERVATION: true;/  RESERVATION: false;/' "finds a free way once a lock is released"
+	./variant.sh dir_pipe.m older_held off 's/^  OLDER_HELD: true;/  OLDER_HELD: false;/; s/^  NL: 3; /  NL: 5; /; s/^  NP: 2; /  NP: 3; /; s/^  EGRESS: true;/  EGRESS: false;/; s/^  SCRIPT: false;/  SCRIPT: true;/' "held again by a newer holder"

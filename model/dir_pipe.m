@@ -28,6 +28,10 @@ const
   -- without it such a miss waits on the lowest-numbered locking entry
   RESERVATION: true;
 
+  -- a locked miss does not take a free reservation while an older request
+  -- waits on it, so the oldest request held behind a reservation gets it next
+  OLDER_HELD: true;
+
   -- room for a memory request and an invalidate comes and goes freely
   EGRESS: true;
 
@@ -181,6 +185,15 @@ begin
   endexists;
 end;
 
+-- an older request waits on the reservation, by the park store and ages at
+-- the start of the cycle (a pass back in flight keeps its cause until W)
+function older_held(pk: park_arr; older: array [req_t] of boolean): boolean;
+begin
+  return exists i: park_t do
+    (pk[i].st = P_WAIT | pk[i].st = P_FLY) & pk[i].cause = CAUSE_RESV & older[pk[i].id]
+  endexists;
+end;
+
 function eligible(pk: park_rec; t: trk_arr; all: park_arr; r: resv_rec; space: boolean): boolean;
 begin
   switch pk.cause
@@ -282,6 +295,7 @@ var
   r0: resv_rec;
   room0: boolean;
   rows0: array [set_t] of row_t;
+  lolder: array [req_t] of boolean;
   writes: boolean;
   wallocates: boolean;
   wallocent: ent_t;
@@ -324,6 +338,7 @@ begin
 
   lbusy := sl.valid;
   if sl.valid then lset := set_of(req[sl.id].line); else undefine lset; endif;
+  if sl.valid then lolder := req[sl.id].older; else undefine lolder; endif;
 
   -- W
   wwaits := sw.valid & sw.dec = D_WAIT;
@@ -454,6 +469,13 @@ begin
       nl.dec := D_WAIT;
       nl.cause := CAUSE_RESV;
       nl.causeholder := r0.holder;
+    elsif RESERVATION & OLDER_HELD & !holder & all_locked & older_held(p0, lolder) then
+      -- The hardware records the last holder's index, and that request has
+      -- retired, so the wait ends in the next cycle. The miss's own id, which
+      -- never holds while it waits, gives the same wake-up.
+      nl.dec := D_WAIT;
+      nl.cause := CAUSE_RESV;
+      nl.causeholder := id;
     elsif req[id].kind = EV then
       nl.dec := D_EV;
     elsif nl.hit & !need then
@@ -485,8 +507,10 @@ begin
 
     -- held again behind a reservation
     if nl.dec = D_WAIT & nl.cause = CAUSE_RESV then
-      assert !req[id].held | req[id].older[r0.holder]
-        "a request held behind the reservation is held again by a newer holder";
+      if r0.valid then
+        assert !req[id].held | req[id].older[r0.holder]
+          "a request held behind the reservation is held again by a newer holder";
+      endif;
       req[id].held := true;
     elsif nl.dec = D_WAIT then
       req[id].held := false;

@@ -20,13 +20,11 @@ module dir_arb
 
   // GRANTS
   output logic [1:0][POOL-1:0]      grant,
-  output logic [1:0]                grant_input
+  output logic [1:0]                grant_input,
+  output logic [POOL-1:0][POOL-1:0] older            // for i < j, entry i arrived before entry j
 );
 
   // AGE MATRIX
-  // For i < j, older[i][j] is set when entry i arrived before entry j.
-  logic [POOL-1:0][POOL-1:0] older;
-
   for (genvar row = 0; row < POOL; row++) begin : g_row
     for (genvar column = 0; column < POOL; column++) begin : g_column
       if (row < column) begin : g_pair

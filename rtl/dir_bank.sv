@@ -42,6 +42,8 @@ module dir_bank
   output logic              resv_freed,      // an entry that locked the reserved set has been seen invalid
   output logic              resv_stalled,    // the holder waits for an entry or egress room
   output logic              l_holder,        // the pass in L holds the reservation
+  output logic [POOL_W-1:0] l_src,
+  input  logic              older_held,      // an older request of the bank waits on its reservation
 
   // W STAGE TO THE TRACKER
   output logic              alloc_valid,
@@ -109,7 +111,6 @@ module dir_bank
 
   logic              l_valid;
   req_t              l_req;
-  logic [POOL_W-1:0] l_src;
   logic              l_cam_line;
   logic              l_cam_victim;
   logic [5:0]        l_cam_id;
@@ -489,7 +490,7 @@ module dir_bank
   assign l_holder = resv_valid & (resv_holder == l_src);
   assign resv_same_set = resv_valid & (resv_row == l_req.line[8:1]);
   assign own_if_entry = ~l_holder & (resv_same_set | resv_stalled);
-  assign own_if_locked = ~l_holder & resv_valid;
+  assign own_if_locked = ~l_holder & (resv_valid | older_held);
   assign other_if_entry = ~l_holder & other_stalled;
 
   // Wait causes, first match wins

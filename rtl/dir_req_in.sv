@@ -47,6 +47,9 @@ module dir_req_in
   input  logic [1:0]                 resv_valid,
   input  logic [1:0][POOL_W-1:0]     resv_holder,
   input  logic [1:0]                 resv_freed,
+  input  logic [POOL-1:0][POOL-1:0]  older,
+  input  logic [1:0][POOL_W-1:0]     l_src,
+  output logic [1:0]                 older_held,      // an older request of the bank waits on its reservation
 
   // STATUS
   output logic [4:0]                 park_used,
@@ -150,6 +153,29 @@ module dir_req_in
   end
 
   assign first_class = parked | resv_cause;
+
+  // A miss of the pass in L may take a free reservation only if no older request of its bank waits on
+  // that bank's reservation, so a released reservation goes to the oldest request held behind it.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      older_held[bank] = 1'b0;
+      for (int entry = 0; entry < POOL; entry++) begin
+        logic held;
+        logic ahead;
+        held = valid[entry] & (cause[entry] == WAIT_RESV) & (cause_id[entry][5] == bank[0]) & (pool_req[entry].line[0] == bank[0]);
+        if (POOL_W'(entry) < l_src[bank]) begin
+          ahead = older[entry][l_src[bank]];
+        end
+        else if (POOL_W'(entry) > l_src[bank]) begin
+          ahead = ~older[l_src[bank]][entry];
+        end
+        else begin
+          ahead = 1'b0;
+        end
+        older_held[bank] = older_held[bank] | (held & ahead);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

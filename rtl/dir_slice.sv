@@ -126,6 +126,9 @@ module dir_slice
   logic [1:0]              l_holder;
   logic [POOL-1:0]         first_class;
   logic [1:0][POOL-1:0]    holder_first;
+  logic [POOL-1:0][POOL-1:0] pool_older;
+  logic [1:0][POOL_W-1:0]  l_src;
+  logic [1:0]              older_held;
   logic [1:0]              l_busy;
   logic [1:0]              r_next;
   logic [1:0]              free_valid;
@@ -244,6 +247,9 @@ module dir_slice
     .resv_valid     (resv_valid),
     .resv_holder    (resv_holder),
     .resv_freed     (resv_freed),
+    .older          (pool_older),
+    .l_src          (l_src),
+    .older_held     (older_held),
     .park_used      (park_used),
     .park_full      (park_full)
   );
@@ -266,7 +272,8 @@ module dir_slice
     .stage_open     (stage_open),
     .staged         (staged),
     .grant          (grant),
-    .grant_input    (grant_input)
+    .grant_input    (grant_input),
+    .older          (pool_older)
   );
 
   // BANKS
@@ -303,6 +310,8 @@ module dir_slice
     .resv_freed     (resv_freed[0]),
     .resv_stalled   (resv_stalled[0]),
     .l_holder       (l_holder[0]),
+    .l_src          (l_src[0]),
+    .older_held     (older_held[0]),
     .alloc_valid    (alloc_valid[0]),
     .alloc_id       (alloc_id[0]),
     .alloc          (alloc[0]),
@@ -369,6 +378,8 @@ module dir_slice
     .resv_freed     (resv_freed[1]),
     .resv_stalled   (resv_stalled[1]),
     .l_holder       (l_holder[1]),
+    .l_src          (l_src[1]),
+    .older_held     (older_held[1]),
     .alloc_valid    (alloc_valid[1]),
     .alloc_id       (alloc_id[1]),
     .alloc          (alloc[1]),
