@@ -29,4 +29,7 @@ same layout, complete sign-off       final   +62.8     0         +7.5       0   
 ECO revision, complete sign-off      final   +62.8     0         +7.5       0          0    35,335      ``eco_revision.rst``
 same layout, new bench cases         final   +62.8     0         +7.5       0          0    35,335      ``signoff_full.rst``
 ECO revision, new bench cases        final   +62.8     0         +7.5       0          0    35,335      ``eco_revision.rst``
+set reservation, fixed outline       final   +61.5     0         +5.6       0          0    35,560      ``signoff_reservation.rst``
+same layout, sign-off iteration      final   +82.0     0         +6.0       0          0    35,560      ``signoff_reservation.rst``
+same layout, sign-off from empty     final   +82.0     0         +6.0       0          0    35,560      ``signoff_reservation.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
