@@ -236,3 +236,13 @@ It times the revision with the mesh-stop budgets of 560 ps in and 580 ps out fro
 It keeps the macros and their places, every other pin, every clock buffer and clock gate with its master and place, every flip-flop on its clock leaf, and every other cell's place.
 ``make check-eco-layout`` and ``make check-eco-tree`` check the pin order and the clock tree against the base, cell for cell.
 
+In the release 1.0 run (commit 335bde9, ``runs/release.rst``) the script moved the 25 pins, added, moved and removed no cell, resized 15 data-bank output buffers in place, and left the clock tree (758 cells, 66 of them clock gates, and 13,385 sinks) as it was.
+Every own check of the revision passed on it, and every sign-off check that ran passed, but the revision's sign-off of that commit has not run to its end (``runs/release.rst``); the last complete sign-off of the revision, on commit 9a9f7b8 before the set reservation, is in ``runs/eco_revision.rst``.
+
+What the release run does not cover
+-----------------------------------
+
+Neither revision has been timed flat inside the tile: the tile reads the timing models above, which leave the driving cells and our derates out.
+DRC ran on the 137 of the die's 682 windows that the deck draws.
+LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck, and the memories are black boxes with no layout.
+The figures that involve a memory are estimates, as the section Hand-off views says.

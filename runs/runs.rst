@@ -32,4 +32,7 @@ ECO revision, new bench cases        final   +62.8     0         +7.5       0   
 set reservation, fixed outline       final   +61.5     0         +5.6       0          0    35,560      ``signoff_reservation.rst``
 same layout, sign-off iteration      final   +82.0     0         +6.0       0          0    35,560      ``signoff_reservation.rst``
 same layout, sign-off from empty     final   +82.0     0         +6.0       0          0    35,560      ``signoff_reservation.rst``
+refusal rule, flow from empty        final   +50.6     0         +7.9       0          0    35,644      ``release.rst``
+same layout, release run (sign-off)  final   +75.4     0         +6.0       0          0    35,644      ``release.rst``
+ECO revision, flow, release run      final   +50.6     0         +7.9       0          0    35,644      ``release.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
