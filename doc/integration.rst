@@ -237,7 +237,7 @@ It keeps the macros and their places, every other pin, every clock buffer and cl
 ``make check-eco-layout`` and ``make check-eco-tree`` check the pin order and the clock tree against the base, cell for cell.
 
 In the release 1.0 run (commit 335bde9, ``runs/release.rst``) the script moved the 25 pins, added, moved and removed no cell, resized 15 data-bank output buffers in place, and left the clock tree (758 cells, 66 of them clock gates, and 13,385 sinks) as it was.
-Every own check of the revision passed on it, and every sign-off check that ran passed, but the revision's sign-off of that commit has not run to its end (``runs/release.rst``); the last complete sign-off of the revision, on commit 9a9f7b8 before the set reservation, is in ``runs/eco_revision.rst``.
+Its sign-off on that layout ended in SIGNOFF PASS in ``make signoff`` and in its release run (``runs/release.rst``): setup +74.3 ps at SS and hold +5.4 ps at FF, the mesh-stop budgets of 560 ps in and 580 ps out met, IR drop 2.15% on VDD and 2.14% on VSS, 112.7 mW, and every own check of the revision passing.
 
 What the release run does not cover
 -----------------------------------

@@ -35,4 +35,5 @@ same layout, sign-off from empty     final   +82.0     0         +6.0       0   
 refusal rule, flow from empty        final   +50.6     0         +7.9       0          0    35,644      ``release.rst``
 same layout, release run (sign-off)  final   +75.4     0         +6.0       0          0    35,644      ``release.rst``
 ECO revision, flow, release run      final   +50.6     0         +7.9       0          0    35,644      ``release.rst``
+ECO revision, release (sign-off)     final   +74.3     0         +5.4       0          0    35,644      ``release.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================

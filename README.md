@@ -11,45 +11,45 @@ The picture is the routed base layout of the release run on commit 335bde9 (`mak
 
 ## Release 1.0
 
-Release 1.0 hands both revisions to chip integration, and is **not signed off yet**: one of its four sign-off runs did not run to its end.
-Its release run was made on commit 335bde9, from a clean checkout with an empty build folder (`runs/release.rst`, figures in `runs/signoff.csv`):
+Release 1.0 hands both revisions to chip integration, and is signed off: both levels end in SIGNOFF PASS in `make signoff` and in `signoff run --release`, with every own check passing.
+Its release run was made on commit 335bde9, from a clean checkout with an empty build folder, and was completed on that build (`runs/release.rst`, figures in `runs/signoff.csv`):
 
-* `dir_slice`: SIGNOFF PASS in `make signoff SIGNOFF_RECORD=--record` (29 passed) and in `signoff run --release` (30 passed, its recorded figures compared), with every own check passing on the same layout.
-* `dir_slice_eco`: every own check passed on its layout, which its script made again on the new base (25 pins moved, 0 cells added, moved or removed, 15 resized in place, the clock tree cell for cell). Its sign-off runs did not run to their end, and none of their checks failed: `make signoff`'s `--record` run was stopped by the kernel for want of memory, with two runs side by side, after 21 passing checks; the release run was then stopped after 25 passing checks, because the revision's figures had not been recorded, and a `--record` run alone on the same build had passed 21 checks, none failing, when it was stopped before its end. The revision's routing, DRC and mutant checks of this commit, its recorded figures and its release run are open.
+* `dir_slice`: SIGNOFF PASS in `make signoff SIGNOFF_RECORD=--record` (29 passed) and in `signoff run --release` (30 passed, its recorded figures compared), with every own check passing on the same layout. `make signoff` run a second time on the same build gave the same figures.
+* `dir_slice_eco`: made again by its script on the new base (25 pins moved, 0 cells added, moved or removed, 15 resized in place, the clock tree cell for cell). In the first `make signoff` the kernel stopped its sign-off run for want of memory, with two runs side by side; the second `make signoff SIGNOFF_RECORD=--record`, run alone on the same build, ended in SIGNOFF PASS for both levels (29 passed each) with every own check passing, and the revision's `signoff run --release` then ended in SIGNOFF PASS (30 passed, its recorded figures compared).
 * Nothing is on the pending list.
 
 The hand-off views of both revisions (`make handoff`) and the integration notes (`doc/integration.rst`) come with it.
 
 ## Targets and results
 
-Every figure comes from the release run on commit 335bde9 (`runs/release.rst`); a figure named "sign-off" is that of the `signoff` command, the others are from the own check named in the last column.
+Every figure comes from the release run on commit 335bde9 (`runs/release.rst`), those of `dir_slice_eco` from its second `make signoff`; a figure named "sign-off" is that of the `signoff` command, the others are from the own check named in the last column.
 
 | target | limit | `dir_slice` | `dir_slice_eco` | source |
 |---|---|---|---|---|
-| core clock `clk_core` | 1.111 ns | setup +75.4 ps (SS), hold +6.6 ps (FF), TNS 0 | met: passed in a run that did not end (`runs/release.rst`) | sign-off `slack` |
+| core clock `clk_core` | 1.111 ns | setup +75.4 ps (SS), hold +6.6 ps (FF), TNS 0 | setup +74.3 ps (SS), hold +6.8 ps (FF), TNS 0 | sign-off `slack` |
 | control clock `clk_ctrl` | 2.222 ns, divided | met | met | sign-off `slack` |
-| scan clock `clk_scan` | 10 ns | setup +491.4 ps (SS), hold +6.0 ps (FF) | met: passed in a run that did not end (`runs/release.rst`) | sign-off `slack` |
+| scan clock `clk_scan` | 10 ns | setup +491.4 ps (SS), hold +6.0 ps (FF) | setup +491.0 ps (SS), hold +5.4 ps (FF) | sign-off `slack` |
 | insertion delay | 350 ps (420 ps `clk_ctrl`) | 269.5 ps last, 249.2 ps mean; `clk_ctrl` 251.3 ps last (SS) | same clock tree, cell for cell: 269.5 ps last, 249.2 ps mean (SS) | `make check-clocks`, `check-eco-clocks` |
 | skew in a domain | 80 ps | 36.3 ps `clk_core`, 7.1 ps `clk_ctrl` (SS) | 36.3 ps `clk_core`, 7.1 ps `clk_ctrl` (SS) | `make check-clocks`, `check-eco-clocks` |
-| clock-pin slew at TT | 60 ps | 42.5 ps | met: passed in a run that did not end (`runs/release.rst`) | sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | 42.5 ps | 42.5 ps | sign-off `clocks` |
 | memory pins | setup and hold met | hold +80.5 ps (SS), +12.9 ps (FF) into the memories; setup +96.6 ps from their outputs (SS) | same memories, clock tree and paths | `make macro-margins` (estimates: typical-only memory views) |
-| port budgets (mesh 400/420, memory 560/560, data bank 390, registers 890) | as stated | met, with the budgets from the mean clock arrival | met in the stopped runs' `sdc` and `slack`; mesh 560/580 ps held in `constraints/eco/` | sign-off `sdc`, `slack` |
+| port budgets (mesh 400/420, memory 560/560, data bank 390, registers 890) | as stated | met, with the budgets from the mean clock arrival | met; mesh 560/580 ps held in `constraints/eco/` | sign-off `sdc`, `slack` |
 | outline | fixed die 300.35 x 216.0 um, at most 64,900 um2 | 64,875 um2; core 296.028 x 211.68 um, 53.4% at the start, 57.2% routed | same outline | `make check-layout`, sign-off goal `die_area_um2` |
 | keep-out 20 x 20 um at (150,135) | no cell or signal wire | clean | clean | `make check-layout`, `check-eco-layout` |
 | pin edges | mesh south, memory west, data bank east (north in the ECO), control north | as planned | as planned, data-bank pins in the data bank's order | `make check-layout`, `check-eco-layout` |
 | layers | signals M1-M7, supply M8-M9 | as planned | as planned | sign-off `routing` |
-| static IR drop | 3% per rail | 2.15% VDD, 2.14% VSS | met: passed in a run that did not end (`runs/release.rst`) | sign-off `ir` (estimate: typical-only memory views) |
-| power | none stated | 112.7 mW (93.0 mW of it the memories' fixed figure) | not recorded: passed in a run that did not end (`runs/release.rst`) | sign-off `power` |
+| static IR drop | 3% per rail | 2.15% VDD, 2.14% VSS | 2.15% VDD, 2.14% VSS | sign-off `ir` (estimate: typical-only memory views) |
+| power | none stated | 112.7 mW (93.0 mW of it the memories' fixed figure) | 112.7 mW (93.0 mW of it the memories' fixed figure) | sign-off `power` |
 | SLVT share | 32% of cells | 6.7% | 6.7% | `make check-layout`, `check-eco-layout` |
 | throughput | 990 requests per 1000 cycles | 994 | 994 | bench `test=workload` |
 | hit latency | 7 cycles | 7 (5 unloaded) | 7 | bench `test=latency` |
 | miss to a fully locked set | looked up within 8 cycles of the first lock draining (plus holds) | READ 10 cycles after the first locking answer at the pins, bound 12, in each of 16 rounds | same RTL | bench `locked_set_progress` |
-| cell count | about 50,000 placed (an estimate, see `doc/plan.rst`, Cell count) | 82,568 placed, 70,352 synthesized | 82,568 placed (0 added, 15 resized) | sign-off `placement`, `size` |
-| gate simulation | every run on both netlists, from random and all-ones starts | 24 of 24 | 24 of 24: passed in a run that did not end (`runs/release.rst`) | sign-off `gatesim` |
+| cell count | about 50,000 placed (an estimate, see `doc/plan.rst`, Cell count) | 82,568 placed, 70,352 synthesized | 82,568 placed (0 added, 15 resized), 70,352 synthesized | sign-off `placement`, `size` |
+| gate simulation | every run on both netlists, from random and all-ones starts | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | coverage | 90% lines and branches | 100% lines, 99.2% branches | same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 18 of 20 control | not run to its end | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30 (2 more proved equivalent), 18 of 20 control | 28 of 30 (2 more proved equivalent), 18 of 20 control | sign-off `mutants` |
 | scan, reset | every chain flushes, no unknown control output after reset | 8 chains of 1,670 and 1,671 flip-flops flush 512 bits; every control output known from cycle 5 on the RTL and the routed netlist | same netlist (the revision changes no logic; sign-off `frozen`) | `make scan-flush`, `make reset-x` |
-| DRC, LVS | clean | 0 on 137 of 682 windows; LVS by connectivity passes | DRC not run to its end; LVS by connectivity passes | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | 0 on 137 of 682 windows; LVS by connectivity passes | 0 on 137 of 682 windows; LVS by connectivity passes | sign-off `drc`, `lvs` |
 | ECO: data-bank pins | north edge, in the data bank's order | - | 25 pins moved, order checked | `make check-eco-layout` |
 | ECO: clock tree | cell for cell as the base | - | 758 cells (66 gates) and 13,385 sinks unchanged | `make check-eco-tree` |
 | ECO: cells added or moved | 2% | - | 0 added, 0 moved, 15 resized in place | `make check-eco-tree`, sign-off `frozen` |
@@ -58,8 +58,7 @@ Every figure comes from the release run on commit 335bde9 (`runs/release.rst`); 
 
 Closed:
 
-* `dir_slice` is signed off for release 1.0 on commit 335bde9: SIGNOFF PASS in `make signoff` and in `signoff run --release`, with every own check passing on the same layout.
-* `dir_slice_eco` was made again by its script on the release run's base, and its own checks passed (layout, clocks, the clock tree against the base cell for cell, 0 cells added or moved).
+* Release 1.0 is signed off on commit 335bde9 for both revisions: `make signoff` ends in SIGNOFF PASS for `dir_slice` and `dir_slice_eco` with every own check passing (layout, clocks, scan flush and reset for the base; layout, clocks and the clock tree against the base cell for cell, 0 cells added or moved, for the revision), and `signoff run --release` ends in SIGNOFF PASS on each level.
 * Specification (`doc/plan.rst`), interface (`doc/interface.rst`), integration notes with pin tables of both revisions generated from the release run's layouts, and the review tables F1 to F29.
 * Forward progress for a miss to a fully locked set: a per-bank set reservation with its refusal rule, specified, reviewed, model-checked and shown by the bench case that failed on the frozen RTL (`runs/locked_set.rst`).
 * The tracker's arbiters take requesters in turn, as specified (the frozen RTL always took the lowest entry).
@@ -67,10 +66,6 @@ Closed:
 * Testbench with its reference model (12 runs, about 8 s), with directed cases for each rule and planted faults that each case catches.
 * Constraints for `func` and `shift`, the flow from synthesis to GDS in about 13 minutes on the fixed outline, the ECO revision as a script on the routed base (`make eco-rev`), and the hand-off views of both revisions (`make handoff`: GDS, LEF, Liberty at SS and FF for both modes, each in a session with one corner, netlist, SPEF for each corner, SDC by mode), checked.
 * The planned size is corrected in the plan, with its breakdown, and the clock tree is described as built.
-
-Open:
-
-* The sign-off of `dir_slice_eco` on commit 335bde9: every check that ran passed, but no run reached its end (`runs/release.rst`): a complete `--record` run, then `signoff run signoff/dir_slice_eco.toml --release`. Until both pass, release 1.0 is not signed off.
 
 Open, within the bars and not on the pending list:
 
