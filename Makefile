@@ -59,7 +59,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
 FLOW_VARS = "$(TOOL_VERSIONS)" "$(THREADS)" "$(PLATFORM_DIR)" "$(VTS)" "$(FLOW_SDC)"
 
 .PHONY: all synth floorplan place cts groute route eco final gds place-timing flow-ci check-floorplan \
-	check-floorplan-case check-clocks check-clocks-case check-layout macro-margins pin-tables layout-images signoff signoff-iter \
+	check-floorplan-case check-clocks check-clocks-case check-layout macro-margins pin-tables layout-images area-power signoff signoff-iter \
 	eco-rev check-eco-layout check-eco-layout-case check-eco-clocks check-eco-clocks-case check-eco-tree \
 	check-eco-tree-case signoff-eco-iter handoff check-handoff-case clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -308,6 +308,15 @@ macro-margins: $(FINAL)/$(DESIGN_TOP).def
 pin-tables: $(FINAL)/$(DESIGN_TOP).def $(ECO_FINAL)/$(ECO_LEVEL).def scripts/pin_table.py
 	python3 scripts/pin_table.py $(FINAL)/$(DESIGN_TOP).def --level $(DESIGN_TOP) -o doc/pins_$(DESIGN_TOP).rst
 	python3 scripts/pin_table.py $(ECO_FINAL)/$(ECO_LEVEL).def --level $(ECO_LEVEL) -o doc/pins_$(ECO_LEVEL).rst
+
+# Cells, area and power by kind and unit, from the routed netlist and the sign-off run's power and
+# timing tables (make signoff first). AREA_POWER_OUT names the report.
+AREA_POWER_OUT ?= build/reports/area_power.rst
+area-power: $(FINAL)/$(DESIGN_TOP).v scripts/area_power.py
+	@mkdir -p $(dir $(AREA_POWER_OUT))
+	python3 scripts/area_power.py --netlist $(FINAL)/$(DESIGN_TOP).v --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --timing $(SIGNOFF_OUT)/timing --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(AREA_POWER_OUT) --tsv $(basename $(AREA_POWER_OUT)).tsv
 
 check-layout: $(FINAL)/$(DESIGN_TOP).def
 	$(call floorplan_check,$(FINAL)/$(DESIGN_TOP).def)
