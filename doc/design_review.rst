@@ -218,3 +218,98 @@ The bench statement of the proposal (no later request to the set is invalidated 
      - A mask entry can retire in the holder's R cycle and be reused three cycles later. The mask is loaded at the end of L and the wake is sticky, so it is seen.
      - holds
      - ``model/dir_pipe.m``
+
+Review of the clock gates
+-------------------------
+
+Release 1.1 puts clock gates in front of the registers that loaded only on an enable and were clocked in every cycle behind a hold multiplexer: the slots and pin word of each egress queue, the tracker's control registers, ack masks and outgoing message registers, and the R, L and W words of each bank.
+The change comes after the freeze, so the requirements, the plan and the change alone were given to a reviewer who had not written it.
+The review ran the frozen and the gated slice side by side on the same traffic and compared every output and the tracker's control state in every cycle: 32 runs of 60,000 cycles (8 seeds, 4 credit-return rates, 3 core resets in mid-traffic each, 585,188 requests), and the queue and tracker alone on free random inputs (8 seeds of 100,000 cycles), all without a difference.
+Three of four planted faults in the gate enables were caught by these runs; the fourth changes only a dirty stray ack, which they do not send.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - G1
+     - next value of every gated register with ``test_mode`` = 0
+     - Each gate opens exactly when the frozen RTL loaded, and the queue slots keep the last writer's priority.
+     - holds
+     - the review's side-by-side runs, the bench
+   * - G2
+     - core reset, also in mid-traffic
+     - Every register that has a reset sits behind a gate that the reset opens. Leaving the reset out of the pin word's enable gave 1,071 differences, seen only with a reset in mid-traffic.
+     - holds
+     - the review's runs; ``test=core_reset`` resets the core in mid-traffic
+   * - G3
+     - entry allocated and acked in the same cycle
+     - Only free entries are allocated and an ack needs a valid entry, so the allocation wins, as before.
+     - holds
+     - the review's runs (stray acks to the entry being allocated)
+   * - G4
+     - queue push and pop of the same slot
+     - Only on overflow, which the room checks exclude; both read the old word.
+     - holds
+     - the review's unit runs
+   * - G5
+     - branches that run whenever a gate is open
+     - The pin word's else branch runs only on a bypass send, the ack mask's only on an ack to the entry, the control registers' only while the entry is valid.
+     - holds
+     - argument and the review's runs
+   * - G6
+     - four-state start before the reset
+     - While the reset is still unknown, a gate passes an unknown edge and the RTL reads 0 in some unloaded words where the frozen RTL read X. After the reset every enable is known.
+     - note
+     - ``make reset-x`` runs on the RTL and the routed netlist, from the reset on
+   * - G7
+     - ``test_mode`` = 1 outside shift
+     - Every gate is open in capture, as the gates of release 1.0 were, so logic that only drives gate enables is not observed by scan test. The requirements set no capture mode or test coverage.
+     - note
+     - plan, section Clocks and test
+   * - G8
+     - late gate enables
+     - The queue slot enables (push count, pointer add, slot decode), the R-stage gate, the ack-mask gates and the data-bank message gate come deepest. A gate's enable needs its setup before the gate's own clock, which comes earlier than its registers'.
+     - note
+     - sign-off ``slack`` at SS on the gates' enable pins
+   * - G9
+     - enables computed from the registers they gate
+     - The gate's latch is closed while the clock is high, so a register that changes after the edge cannot glitch its own clock.
+     - holds
+     - argument
+   * - G10
+     - the plan's text on clock gates
+     - It listed only the gates of release 1.0 and said that every tracker gate enable comes from W's registers.
+     - fault, fixed
+     - plan, sections Clocks and test and Clock tree
+   * - G11
+     - lint
+     - The first version drove elements of the queue's store from separate gated blocks, which Verilator's lint flags. Each slot now has its own registers.
+     - fault, fixed
+     - ``verilator --lint-only -Wall``: no multiple-driver warning
+   * - G12
+     - pin registers and the ECO revision
+     - A port's data word is now on a gated branch while its valid bit is not, and the data-bank words stay behind their queue's gate in the ECO revision.
+     - note
+     - sign-off ``clocks`` (port skew), ``make check-eco-tree``
+   * - G13
+     - cell count and utilization
+     - The hold multiplexers of about 5,000 register bits go and about 120 gates come.
+     - note
+     - plan, section Cell count
+   * - G14
+     - release status
+     - Both revisions have to be built and signed off again on the new RTL.
+     - note
+     - the release run of release 1.1
+   * - G15
+     - power
+     - Gates of valid entries and of the bank stages are open much of the time on the sustained workload, so the saving comes mostly from idle slots, entries and links.
+     - note
+     - sign-off ``power`` on the sustained workload
+
+The review also asked for two bench cases, a core reset with messages in the pin registers and a stray ack in an entry's allocation cycle; the testbench is locked for this release, so they are not added, and G2 and G3 rest on the review's runs and on ``test=core_reset``.

@@ -272,7 +272,9 @@ Modes
 
 In ``shift`` the clock gates' test enable opens them in each cycle, so one clock shifts all chains and no clock multiplexer is needed.
 Scan uses 8 chains.
-Clock gates with a test enable are placed in front of the tracker entries, the ingress entries, the registered L words and the register block.
+Clock gates with a test enable are placed in front of every group of registers that loads only on an enable: the tracker entries (payload, control registers and ack mask), the tracker's outgoing message registers, the ingress entries, the R, L and W words and the registered L words of each bank, the slots and pin word of each egress queue, and the register block.
+A gate opens for a write into its registers, and for the core reset where those registers have one.
+In a capture cycle (``test_mode`` = 1, ``scan_en`` = 0) every gate is open, so the logic that only drives gate enables is not observed by scan test.
 The flow's constraints leave ``scan_en`` and ``test_mode`` unset so that hold is repaired on the shift paths behind the gates, and the sign-off mode files set them by case analysis.
 
 Floorplan
@@ -478,7 +480,7 @@ The clock pin is at the north centre of the die.
 * Skew is at most 80 ps among all sinks of a domain, macros included.
 * Macro clock pins may be clocked early within that skew, which gives hold margin at the macro inputs and setup margin on the read data.
 * Clock wires are routed on M5 to M7 with a non-default rule of double width and double spacing.
-* The tracker's gate enables come from W's registers, so no L-stage path ends at a clock gate.
+* No gate enable depends on macro read data or on the decision in L, so no L-stage path ends at a clock gate. The tracker's payload and control gates are opened from W's registers and the entries' own state, its ack-mask gates from the ack at the head of the ack queue, its message gates from the send choice, and the queue slots from the push decode.
 
 The first plan drew a trunk down the centre column to the middle of the band and an H-tree from there to the arms, the quads and their channels.
 The tree as built keeps the trunk and lets the tree builder choose the branches, with four structures of our own around it (``flow/cts.tcl``):

@@ -163,11 +163,18 @@ module dir_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid & a_ready) begin
-      r_req <= a_req;
-      r_src <= a_src;
-    end
+  logic r_clk;
+
+  dir_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (a_valid & a_ready),
+    .test_enable (test_mode),
+    .gclk        (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_req <= a_req;
+    r_src <= a_src;
   end
 
   assign cam_line = r_req.line;
@@ -182,16 +189,23 @@ module dir_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_read) begin
-      l_req <= r_req;
-      l_src <= r_src;
-      l_cam_line <= cam_line_hit;
-      l_cam_victim <= cam_victim_hit;
-      l_cam_id <= cam_id;
-      l_locks <= cam_locks;
-      l_lock_entries <= cam_lock_entries;
-    end
+  logic l_clk;
+
+  dir_clock_gate u_l_gate (
+    .clk         (clk),
+    .enable      (r_read),
+    .test_enable (test_mode),
+    .gclk        (l_clk)
+  );
+
+  always_ff @(posedge l_clk) begin
+    l_req <= r_req;
+    l_src <= r_src;
+    l_cam_line <= cam_line_hit;
+    l_cam_victim <= cam_victim_hit;
+    l_cam_id <= cam_id;
+    l_locks <= cam_locks;
+    l_lock_entries <= cam_lock_entries;
   end
 
   assign l_busy = l_valid;
@@ -594,28 +608,35 @@ module dir_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l_valid) begin
-      w_req <= l_req;
-      w_src <= l_src;
-      w_wait <= d_wait;
-      w_cause <= d_cause;
-      w_cause_id <= d_cause_id;
-      w_way <= d_way;
-      w_state <= d_state;
-      w_cv_mode <= d_cv_mode;
-      w_tree <= lru_tree;
-      w_rsp_op <= d_rsp_op;
-      w_dbk_op <= d_dbk_op;
-      w_inv_op <= d_inv_op;
-      w_back <= d_back;
-      w_alloc_id <= free_id;
-      w_miss <= d_miss;
-      w_later_op <= d_later_op;
-      w_later_rd_core <= d_later_rd_core;
-      w_hit <= op_read & hit;
-      w_badop <= op_bad;
-    end
+  logic w_clk;
+
+  dir_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (l_valid),
+    .test_enable (test_mode),
+    .gclk        (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    w_req <= l_req;
+    w_src <= l_src;
+    w_wait <= d_wait;
+    w_cause <= d_cause;
+    w_cause_id <= d_cause_id;
+    w_way <= d_way;
+    w_state <= d_state;
+    w_cv_mode <= d_cv_mode;
+    w_tree <= lru_tree;
+    w_rsp_op <= d_rsp_op;
+    w_dbk_op <= d_dbk_op;
+    w_inv_op <= d_inv_op;
+    w_back <= d_back;
+    w_alloc_id <= free_id;
+    w_miss <= d_miss;
+    w_later_op <= d_later_op;
+    w_later_rd_core <= d_later_rd_core;
+    w_hit <= op_read & hit;
+    w_badop <= op_bad;
   end
 
   // A pass in W without a message of a kind gives its reservation back

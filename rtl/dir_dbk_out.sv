@@ -4,6 +4,7 @@ module dir_dbk_out
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
 
   // PINS
   output logic                  dbk_cmd_valid,
@@ -44,6 +45,7 @@ module dir_dbk_out
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .credit    (1'b0),
     .in_valid  (in_valid),
     .in_data   (in_data),

@@ -4,6 +4,7 @@ module dir_inv
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   input  logic                  ready,
 
   // INVALIDATE PINS
@@ -49,6 +50,7 @@ module dir_inv
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .credit    (credit_q),
     .in_valid  (in_valid),
     .in_data   (in_data),

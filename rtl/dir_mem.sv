@@ -4,6 +4,7 @@ module dir_mem
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   input  logic                  ready,
 
   // REQUEST PINS
@@ -53,6 +54,7 @@ module dir_mem
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .credit    (credit_q),
     .in_valid  (in_valid),
     .in_data   (in_data),

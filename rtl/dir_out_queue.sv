@@ -9,6 +9,7 @@ module dir_out_queue #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        test_mode,
   input  logic                        credit,        // registered credit pulse
   input  logic [PORTS-1:0]            in_valid,
   input  logic [PORTS-1:0][WIDTH-1:0] in_data,
@@ -74,26 +75,53 @@ module dir_out_queue #(
   assign push_valid = send_bypass ? (in_valid & ~bypass_select) : in_valid;
 
   // OUTPUT REGISTER
+  // The pin word is clocked only when it loads or resets.
+  logic             out_load;
+  logic             out_clk;
+  logic [WIDTH-1:0] bypass_data;
+  logic [TAG_W-1:0] bypass_tag;
+
+  always_comb begin
+    bypass_data = '0;
+    bypass_tag = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (bypass_select[port]) begin
+        bypass_data = in_data[port];
+        bypass_tag = in_tag[port];
+      end
+    end
+  end
+
+  assign out_load = rst | send_head | send_bypass;
+
+  dir_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_mode),
+    .gclk        (out_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      out_data <= '0;
-      out_tag <= '0;
     end
     else begin
       out_valid <= send_head | send_bypass;
-      if (send_head) begin
-        out_data <= store_data[read_ptr];
-        out_tag <= store_tag[read_ptr];
-      end
-      else if (send_bypass) begin
-        for (int port = 0; port < PORTS; port++) begin
-          if (bypass_select[port]) begin
-            out_data <= in_data[port];
-            out_tag <= in_tag[port];
-          end
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_data <= '0;
+      out_tag <= '0;
+    end
+    else if (send_head) begin
+      out_data <= store_data[read_ptr];
+      out_tag <= store_tag[read_ptr];
+    end
+    else begin
+      out_data <= bypass_data;
+      out_tag <= bypass_tag;
     end
   end
 
@@ -111,13 +139,45 @@ module dir_out_queue #(
     pushes = offset;
   end
 
-  always_ff @(posedge clk) begin
+  // SLOTS
+  // Each slot has its own clock gate, opened by a push into it.
+  logic [DEPTH-1:0]            slot_write;
+  logic [DEPTH-1:0][WIDTH-1:0] slot_data;
+  logic [DEPTH-1:0][TAG_W-1:0] slot_tag;
+
+  always_comb begin
+    slot_write = '0;
+    slot_data = '0;
+    slot_tag = '0;
     for (int port = 0; port < PORTS; port++) begin
       if (push_valid[port]) begin
-        store_data[slot[port]] <= in_data[port];
-        store_tag[slot[port]] <= in_tag[port];
+        slot_write[slot[port]] = 1'b1;
+        slot_data[slot[port]] = in_data[port];
+        slot_tag[slot[port]] = in_tag[port];
       end
     end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_slot
+    logic slot_clk;
+
+    dir_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[entry]),
+      .test_enable (test_mode),
+      .gclk        (slot_clk)
+    );
+
+    logic [WIDTH-1:0] data_q;
+    logic [TAG_W-1:0] tag_q;
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= slot_data[entry];
+      tag_q <= slot_tag[entry];
+    end
+
+    assign store_data[entry] = data_q;
+    assign store_tag[entry] = tag_q;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module dir_rsp_out
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
 
   // PINS
   output logic                  rsp_valid,
@@ -48,6 +49,7 @@ module dir_rsp_out
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
+    .test_mode (test_mode),
     .credit    (credit_q),
     .in_valid  (in_valid),
     .in_data   (in_data),

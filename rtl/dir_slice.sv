@@ -494,6 +494,7 @@ module dir_slice
   dir_rsp_out u_rsp_out (
     .clk        (clk),
     .rst        (core_rst),
+    .test_mode  (test_mode),
     .rsp_valid  (rsp_valid),
     .rsp_data   (rsp_data),
     .rsp_credit (rsp_credit),
@@ -511,6 +512,7 @@ module dir_slice
   dir_inv u_inv (
     .clk        (clk),
     .rst        (core_rst),
+    .test_mode  (test_mode),
     .ready      (ready),
     .inv_valid  (inv_valid),
     .inv_data   (inv_data),
@@ -529,6 +531,7 @@ module dir_slice
   dir_mem u_mem (
     .clk            (clk),
     .rst            (core_rst),
+    .test_mode      (test_mode),
     .ready          (ready),
     .mem_req_valid  (mem_req_valid),
     .mem_req_data   (mem_req_data),
@@ -552,6 +555,7 @@ module dir_slice
   dir_dbk_out u_dbk_out (
     .clk           (clk),
     .rst           (core_rst),
+    .test_mode     (test_mode),
     .dbk_cmd_valid (dbk_cmd_valid),
     .dbk_cmd_data  (dbk_cmd_data),
     .in_valid      (dbk_in_valid),

@@ -453,159 +453,240 @@ module dir_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ack_command_go | granted_dbk) begin
-      dbk_data <= ack_command_go ? ack_command : entry_command;
-      dbk_tag <= {entry_rdmem & ~ack_command_go, entry_command_id};
-      dbk_owner <= ack_command_go ? ack_entry : entry_command_id;
-    end
-    if (granted_rsp) begin
-      rsp_data <= answer;
-      rsp_hold <= answer_hold_final;
-      rsp_mark <= answer_mark_final;
-      rsp_owner <= answer_id;
-    end
-    if (granted_mem) begin
-      mem_data <= write_request;
-    end
+  logic dbk_clk;
+  logic rsp_clk;
+  logic mem_clk;
+
+  dir_clock_gate u_dbk_gate (
+    .clk         (clk),
+    .enable      (ack_command_go | granted_dbk),
+    .test_enable (test_mode),
+    .gclk        (dbk_clk)
+  );
+
+  dir_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (granted_rsp),
+    .test_enable (test_mode),
+    .gclk        (rsp_clk)
+  );
+
+  dir_clock_gate u_mem_gate (
+    .clk         (clk),
+    .enable      (granted_mem),
+    .test_enable (test_mode),
+    .gclk        (mem_clk)
+  );
+
+  always_ff @(posedge dbk_clk) begin
+    dbk_data <= ack_command_go ? ack_command : entry_command;
+    dbk_tag <= {entry_rdmem & ~ack_command_go, entry_command_id};
+    dbk_owner <= ack_command_go ? ack_entry : entry_command_id;
+  end
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_data <= answer;
+    rsp_hold <= answer_hold_final;
+    rsp_mark <= answer_mark_final;
+    rsp_owner <= answer_id;
+  end
+
+  always_ff @(posedge mem_clk) begin
+    mem_data <= write_request;
   end
 
   assign ev_wrback = granted_mem;
 
   // ENTRY CONTROL
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid <= '0;
-      phase <= '0;
-      mask <= '0;
-      victim_dirty <= '0;
-      fill_done <= '0;
-      wb_out <= '0;
-      dbk_pending <= '0;
-      dbk_wait_mark <= '0;
-      dbk_marked <= '0;
-      rsp_pending <= '0;
-      rsp_wait_mark <= '0;
-      rsp_marked <= '0;
-      read_pending <= '0;
-      read_wait_mark <= '0;
-    end
-    else begin
-      for (int entry = 0; entry < N; entry++) begin
-        if (alloc_hit0[entry] | alloc_hit1[entry]) begin
-          valid[entry] <= 1'b1;
-          phase[entry] <= PH_ACKS;
-          mask[entry] <= alloc_hit0[entry] ? alloc[0].mask : alloc[1].mask;
-          victim_dirty[entry] <= alloc_hit0[entry] ? alloc[0].victim_dirty : alloc[1].victim_dirty;
-          fill_done[entry] <= 1'b0;
-          wb_out[entry] <= 1'b0;
-          dbk_pending[entry] <= 1'b0;
-          rsp_pending[entry] <= 1'b0;
-          read_pending[entry] <= alloc_hit0[entry] ? alloc[0].miss : alloc[1].miss;
-          read_wait_mark[entry] <= alloc_hit0[entry] ? mem_bank_mark[0] : mem_bank_mark[1];
-        end
-        else if (valid[entry]) begin
-          // data-bank commands leave in order, so the last one queued marks the drain
-          if (dbk_pending[entry] & dbk_marked[entry] & (dbk_sent_count == dbk_wait_mark[entry])) begin
-            dbk_pending[entry] <= 1'b0;
-          end
-          if ((ack_command_go & ack_select[entry]) | grant_dbk[entry]) begin
-            dbk_pending[entry] <= 1'b1;
-            dbk_marked[entry] <= 1'b0;
-          end
-          if (dbk_valid & (dbk_owner == 6'(entry))) begin
-            dbk_marked[entry] <= 1'b1;
-            dbk_wait_mark[entry] <= dbk_mark;
-          end
+  // An entry's control registers are clocked while it is valid, and when it is allocated or reset. Its
+  // ack mask is clocked only when it is allocated, reset or acked.
+  for (genvar entry = 0; entry < N; entry++) begin : g_control
+    logic             allocated;
+    logic             acked;
+    logic             control_clk;
+    logic             ack_clk;
+    logic             valid_q;
+    logic [2:0]       phase_q;
+    logic [CORES-1:0] mask_q;
+    logic             victim_dirty_q;
+    logic             fill_done_q;
+    logic             wb_out_q;
+    logic             dbk_pending_q;
+    logic [5:0]       dbk_wait_mark_q;
+    logic             dbk_marked_q;
+    logic             read_pending_q;
+    logic [5:0]       read_wait_mark_q;
+    logic             rsp_pending_q;
+    logic [5:0]       rsp_wait_mark_q;
+    logic             rsp_marked_q;
 
-          // the writeback follows the fill READ on the links
-          if (read_pending[entry] & (mem_sent_count == read_wait_mark[entry])) begin
-            read_pending[entry] <= 1'b0;
-          end
+    assign allocated = alloc_hit0[entry] | alloc_hit1[entry];
+    assign acked = valid[entry] & ack_take & ack_match & ack_select[entry];
 
-          // the entry retires once its answers are on the link too
-          if (rsp_pending[entry] & rsp_marked[entry] & (rsp_sent_count == rsp_wait_mark[entry])) begin
-            rsp_pending[entry] <= 1'b0;
-          end
-          if (grant_rsp[entry]) begin
-            rsp_pending[entry] <= 1'b1;
-            rsp_marked[entry] <= 1'b0;
-          end
-          if (rsp_valid & (rsp_owner == 6'(entry))) begin
-            rsp_marked[entry] <= 1'b1;
-            rsp_wait_mark[entry] <= rsp_mark_in;
-          end
+    dir_clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (rst | allocated | valid[entry]),
+      .test_enable (test_mode),
+      .gclk        (control_clk)
+    );
 
-          // acks
-          if (ack_take & ack_match & ack_select[entry]) begin
-            mask[entry][ack_core] <= 1'b0;
-            if (ack_dirty) begin
-              victim_dirty[entry] <= 1'b1;
-            end
-          end
+    dir_clock_gate u_ack_gate (
+      .clk         (clk),
+      .enable      (rst | allocated | acked),
+      .test_enable (test_mode),
+      .gclk        (ack_clk)
+    );
 
-          // completions
-          if (cpl_valid & cpl_match & cpl_select[entry]) begin
-            if (cpl_op == CPL_FILL_DONE) begin
-              fill_done[entry] <= 1'b1;
-            end
-            else begin
-              wb_out[entry] <= 1'b0;
-            end
-          end
-
-          // steps
-          case (phase[entry])
-            PH_ACKS: begin
-              if (mask[entry] == '0) begin
-                if (entry_miss[entry]) begin
-                  phase[entry] <= victim_dirty[entry] ? PH_RDMEM : PH_DBK;
-                end
-                else begin
-                  phase[entry] <= entry_rd_core[entry] ? PH_DBK : PH_GNT;
-                end
-              end
-            end
-            PH_RDMEM: begin
-              if (grant_dbk[entry]) begin
-                phase[entry] <= PH_RDMEM_Q;
-              end
-            end
-            PH_RDMEM_Q: begin
-              if (rdmem_sent & (rdmem_sent_id == 6'(entry))) begin
-                phase[entry] <= PH_WRITE;
-              end
-            end
-            PH_WRITE: begin
-              if (grant_mem[entry]) begin
-                phase[entry] <= PH_WRITE_Q;
-                wb_out[entry] <= 1'b1;
-              end
-            end
-            PH_WRITE_Q: begin
-              if (write_sent & (write_sent_id == 6'(entry))) begin
-                phase[entry] <= PH_DBK;
-              end
-            end
-            PH_DBK: begin
-              if (grant_dbk[entry]) begin
-                phase[entry] <= PH_GNT;
-              end
-            end
-            PH_GNT: begin
-              if (grant_rsp[entry]) begin
-                phase[entry] <= PH_DRAIN;
-              end
-            end
-            default: begin
-              if (~wb_out[entry] & ~dbk_pending[entry] & ~rsp_pending[entry]) begin
-                valid[entry] <= 1'b0;
-              end
-            end
-          endcase
+    always_ff @(posedge ack_clk) begin
+      if (rst) begin
+        mask_q <= '0;
+        victim_dirty_q <= 1'b0;
+      end
+      else if (allocated) begin
+        mask_q <= alloc_hit0[entry] ? alloc[0].mask : alloc[1].mask;
+        victim_dirty_q <= alloc_hit0[entry] ? alloc[0].victim_dirty : alloc[1].victim_dirty;
+      end
+      else begin
+        mask_q[ack_core] <= 1'b0;
+        if (ack_dirty) begin
+          victim_dirty_q <= 1'b1;
         end
       end
     end
+
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+        phase_q <= PH_ACKS;
+        fill_done_q <= 1'b0;
+        wb_out_q <= 1'b0;
+        dbk_pending_q <= 1'b0;
+        dbk_wait_mark_q <= '0;
+        dbk_marked_q <= 1'b0;
+        rsp_pending_q <= 1'b0;
+        rsp_wait_mark_q <= '0;
+        rsp_marked_q <= 1'b0;
+        read_pending_q <= 1'b0;
+        read_wait_mark_q <= '0;
+      end
+      else if (allocated) begin
+        valid_q <= 1'b1;
+        phase_q <= PH_ACKS;
+        fill_done_q <= 1'b0;
+        wb_out_q <= 1'b0;
+        dbk_pending_q <= 1'b0;
+        rsp_pending_q <= 1'b0;
+        read_pending_q <= alloc_hit0[entry] ? alloc[0].miss : alloc[1].miss;
+        read_wait_mark_q <= alloc_hit0[entry] ? mem_bank_mark[0] : mem_bank_mark[1];
+      end
+      else begin
+        // data-bank commands leave in order, so the last one queued marks the drain
+        if (dbk_pending[entry] & dbk_marked[entry] & (dbk_sent_count == dbk_wait_mark[entry])) begin
+          dbk_pending_q <= 1'b0;
+        end
+        if ((ack_command_go & ack_select[entry]) | grant_dbk[entry]) begin
+          dbk_pending_q <= 1'b1;
+          dbk_marked_q <= 1'b0;
+        end
+        if (dbk_valid & (dbk_owner == 6'(entry))) begin
+          dbk_marked_q <= 1'b1;
+          dbk_wait_mark_q <= dbk_mark;
+        end
+
+        // the writeback follows the fill READ on the links
+        if (read_pending[entry] & (mem_sent_count == read_wait_mark[entry])) begin
+          read_pending_q <= 1'b0;
+        end
+
+        // the entry retires once its answers are on the link too
+        if (rsp_pending[entry] & rsp_marked[entry] & (rsp_sent_count == rsp_wait_mark[entry])) begin
+          rsp_pending_q <= 1'b0;
+        end
+        if (grant_rsp[entry]) begin
+          rsp_pending_q <= 1'b1;
+          rsp_marked_q <= 1'b0;
+        end
+        if (rsp_valid & (rsp_owner == 6'(entry))) begin
+          rsp_marked_q <= 1'b1;
+          rsp_wait_mark_q <= rsp_mark_in;
+        end
+
+        // completions
+        if (cpl_valid & cpl_match & cpl_select[entry]) begin
+          if (cpl_op == CPL_FILL_DONE) begin
+            fill_done_q <= 1'b1;
+          end
+          else begin
+            wb_out_q <= 1'b0;
+          end
+        end
+
+        // steps
+        case (phase[entry])
+          PH_ACKS: begin
+            if (mask[entry] == '0) begin
+              if (entry_miss[entry]) begin
+                phase_q <= victim_dirty[entry] ? PH_RDMEM : PH_DBK;
+              end
+              else begin
+                phase_q <= entry_rd_core[entry] ? PH_DBK : PH_GNT;
+              end
+            end
+          end
+          PH_RDMEM: begin
+            if (grant_dbk[entry]) begin
+              phase_q <= PH_RDMEM_Q;
+            end
+          end
+          PH_RDMEM_Q: begin
+            if (rdmem_sent & (rdmem_sent_id == 6'(entry))) begin
+              phase_q <= PH_WRITE;
+            end
+          end
+          PH_WRITE: begin
+            if (grant_mem[entry]) begin
+              phase_q <= PH_WRITE_Q;
+              wb_out_q <= 1'b1;
+            end
+          end
+          PH_WRITE_Q: begin
+            if (write_sent & (write_sent_id == 6'(entry))) begin
+              phase_q <= PH_DBK;
+            end
+          end
+          PH_DBK: begin
+            if (grant_dbk[entry]) begin
+              phase_q <= PH_GNT;
+            end
+          end
+          PH_GNT: begin
+            if (grant_rsp[entry]) begin
+              phase_q <= PH_DRAIN;
+            end
+          end
+          default: begin
+            if (~wb_out[entry] & ~dbk_pending[entry] & ~rsp_pending[entry]) begin
+              valid_q <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+
+    assign valid[entry] = valid_q;
+    assign phase[entry] = phase_q;
+    assign mask[entry] = mask_q;
+    assign victim_dirty[entry] = victim_dirty_q;
+    assign fill_done[entry] = fill_done_q;
+    assign wb_out[entry] = wb_out_q;
+    assign dbk_pending[entry] = dbk_pending_q;
+    assign dbk_wait_mark[entry] = dbk_wait_mark_q;
+    assign dbk_marked[entry] = dbk_marked_q;
+    assign read_pending[entry] = read_pending_q;
+    assign read_wait_mark[entry] = read_wait_mark_q;
+    assign rsp_pending[entry] = rsp_pending_q;
+    assign rsp_wait_mark[entry] = rsp_wait_mark_q;
+    assign rsp_marked[entry] = rsp_marked_q;
   end
 
   // USAGE
