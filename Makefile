@@ -134,7 +134,7 @@ $(BUILD)/place.odb: $(BUILD)/stamps/place
 	$(call run_stage,place,$(PNR_RUN) flow/place.tcl)
 
 # CLOCK TREE AND ROUTING
-$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/dft.tcl flow/reports.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(FLOW_VARS))
 
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts

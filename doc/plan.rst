@@ -483,13 +483,14 @@ The clock pin is at the north centre of the die.
 * No gate enable depends on macro read data or on the decision in L, so no L-stage path ends at a clock gate. The tracker's payload and control gates are opened from W's registers and the entries' own state, its ack-mask gates from the ack at the head of the ack queue, its message gates from the send choice, and the queue slots from the push decode.
 
 The first plan drew a trunk down the centre column to the middle of the band and an H-tree from there to the arms, the quads and their channels.
-The tree as built keeps the trunk and lets the tree builder choose the branches, with four structures of our own around it (``flow/cts.tcl``):
+The tree as built keeps the trunk and lets the tree builder choose the branches, with five structures of our own around it (``flow/cts.tcl``):
 
 * Memory clock buffers. Each channel end (the tag and core-valid macros of one way group) and each LRU macro gets a BUFx8 beside its clock pins before the tree is built, ten in all, placed in the way group's region.
   The tree builder takes them as leaf gates and balances them with the registers, where the pins alone got a macro tree of their own up to 150 ps late.
-* Early memory clocks. Where the stage above a memory buffer drives nothing else, the buffer moves up one stage if that brings it nearer 20 ps before the registers' mean.
+* Early memory clocks. A memory buffer that comes later than 20 ps before the registers' mean is fed from the tree net within 100 um whose arrival brings it nearest that aim, and a stage left without loads is removed. Release 1.0 only moved a buffer up one stage where the stage above drove nothing else, and most memory clocks stayed up to 14 ps after the mean, which took about 900 hold buffers at the memory inputs at FF.
 * Split slow leaves. A leaf buffer whose registers stand along a narrow channel gets a twin on the same input net for the far half of its registers, so that both keep the latency of their level (31 leaves in the routed layout).
-* Double-width trunk and branches. The nets from the pin down to the leaf nets carry the double-width, double-spacing rule (69 nets), and the leaves keep the default rule, since they reach the registers' pins in full rows.
+* Double-width trunk and branches. The nets from the pin down to the leaf nets carry the double-width, double-spacing rule, and the leaves keep the default rule, since they reach the registers' pins in full rows. A net that reaches a clock gate counts as a leaf, so the rule stays on the tree above the gates.
+* Scan order by clock leaf. Once the tree stands, each chain is stitched again so that the flip-flops of one leaf net follow each other, nearest first, and the leaves keep the chain's serpentine. Most scan paths then see no skew, and the chains need about 500 hold buffers where release 1.0's chains, stitched by place alone before the tree, needed about 1,460.
 
 The first levels of the routed tree (``reports/cts/tree_top.rpt``, die coordinates in um) are:
 

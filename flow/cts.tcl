@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/dft.tcl
 load_stage place 1
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -80,8 +81,8 @@ set_cts_config -leaf_gates [lmap buffer $macro_buffers { $buffer getName }]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_target \
     -apply_ndr none
 
-# Clock nets from the pin through the tree's buffers and inverters, with the nets that reach registers
-# or macros marked as leaves. Clock gates start trees of their own and are not crossed.
+# Clock nets from the pin through the tree's buffers and inverters, with the nets that reach registers,
+# clock gates or macros marked as leaves. Clock gates start trees of their own and are not crossed.
 proc clock_network {} {
     set block [ord::get_db_block]
     set pending [list [[$block findBTerm $::clock_port] getNet]]
@@ -100,7 +101,7 @@ proc clock_network {} {
                         lappend pending [$output getNet]
                     }
                 }
-            } elseif {[string match SDF* $cell] || [[[$iterm getInst] getMaster] isBlock]} {
+            } elseif {[regexp {^(SDF|ICG)} $cell] || [[[$iterm getInst] getMaster] isBlock]} {
                 set leaf 1
             }
         }
@@ -131,8 +132,8 @@ proc register_arrivals {clock} {
 
 # EARLY MACRO CLOCKS
 # A macro's clock may come up to macro_clock_lead before the registers' mean, which gives hold at its
-# inputs and setup on its read data. Where the buffer ahead of a macro buffer drives nothing else, the
-# macro buffer moves up one stage if that lands it nearer the aim.
+# inputs and setup on its read data. A macro buffer that comes later is fed from the tree net nearby
+# whose arrival lands it nearest the aim, and a stage left without loads goes.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -153,24 +154,45 @@ proc macro_arrival {buffer} {
 
 foreach buffer $macro_buffers {
     set input [$buffer findITerm A]
-    set stage [[driver_of [$input getNet]] getInst]
+    set current [$input getNet]
     set before [macro_arrival $buffer]
-    if {[llength [[$input getNet] getITerms]] != 2 || ![regexp {^BUF} [[$stage getMaster] getName]]} continue
-    set upper [[$stage findITerm A] getNet]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $upper
-    estimate_parasitics -placement
-    set after [macro_arrival $buffer]
-    if {abs($after - $target) < abs($before - $target)} {
-        odb::dbInst_destroy $stage
-        odb::dbNet_destroy $old
-    } else {
+    if {$before <= $target} continue
+    set needed [expr {[arrival_at $input] - ($before - $target)}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set candidates {}
+    dict for {net leaf} [clock_network] {
+        if {$leaf || $net eq $current} continue
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > [um $macro_tap_reach]} continue
+        set time [arrival_at $driver]
+        if {$time eq ""} continue
+        lappend candidates [list [expr {abs($time - $needed)}] $net]
+    }
+    set tried 0
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+        incr tried
         $input disconnect
-        $input connect $old
+        $input connect [lindex $candidate 1]
         estimate_parasitics -placement
+        set after [macro_arrival $buffer]
+        if {abs($after - $target) < abs($before - $target)} {
+            set before $after
+            set current [lindex $candidate 1]
+        } else {
+            $input disconnect
+            $input connect $current
+        }
+    }
+    puts [format "clock tree: %s fed for %.1f ps, %d of %d nearby tree nets tried" [$buffer getName] $before $tried [llength $candidates]]
+}
+foreach net [dict keys [clock_network]] {
+    if {![llength [$net getBTerms]]} {
+        remove_dead_net $net
     }
 }
+estimate_parasitics -placement
 foreach buffer $macro_buffers {
     set names [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -268,6 +290,9 @@ dict for {net leaf} [clock_network] {
     incr ruled
 }
 puts "clock tree: $ruled trunk and branch nets on the double rule"
+
+# SCAN ORDER
+restitch_scan_chains $scan_chains $sync_first_stage
 
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which the constraints read from the

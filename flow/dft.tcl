@@ -179,3 +179,130 @@ proc stitch_scan_chains {count first_stage_pattern} {
     }
     puts "scan: $total flip-flops in $count chains of [join $lengths {, }]"
 }
+
+# CHAINS BY CLOCK LEAF
+# Once the clock tree stands, each chain is stitched again leaf by leaf: the flip-flops of one leaf net
+# follow each other, nearest first, so that most scan paths see no skew and need no hold buffer. The
+# leaves of a stripe keep the serpentine, down its west half and up its east half.
+proc nearest_first {flops x y} {
+    set order {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+        lassign $flop inst x y
+        lappend order $inst
+    }
+    return [list $order $x $y]
+}
+
+proc restitch_scan_chains {count first_stage_pattern} {
+    set block [ord::get_db_block]
+    set old {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            dict set old [$si getNet] 1
+            $si disconnect
+        }
+    }
+
+    set flops [lsort -integer -index 1 [scan_flops]]
+    set total [llength $flops]
+    set lengths {}
+    set joins 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set leaves {}
+        foreach flop [lrange $flops $first $last] {
+            dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
+        }
+        set groups [lmap {net members} $leaves {
+            set xs [lmap flop $members { lindex $flop 1 }]
+            set ys [lmap flop $members { lindex $flop 2 }]
+            list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $members
+        }]
+        set groups [lsort -integer -index 0 $groups]
+        set west {}
+        set east {}
+        set seen 0
+        set half [expr {($last - $first + 1) / 2}]
+        foreach group $groups {
+            if {$seen < $half} {
+                lappend west $group
+            } else {
+                lappend east $group
+            }
+            incr seen [llength [lindex $group 2]]
+        }
+        set groups [concat [lsort -integer -decreasing -index 1 $west] [lsort -integer -index 1 $east]]
+
+        set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set order {}
+        foreach group $groups {
+            lassign [nearest_first [lindex $group 2] $x $y] members x y
+            lappend order {*}$members
+        }
+        incr joins [expr {[llength $groups] - 1}]
+
+        # A chain must not end on the first stage of a synchronizer, whose input is asynchronous.
+        set end [llength $order]
+        while {$end > 1 && [string match $first_stage_pattern [[lindex $order end] getName]]} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+            incr end -1
+        }
+
+        # A chain ends on a register that its reset clears, so that scan_out is known once the reset has
+        # acted: the one nearest the last stage moves to the end.
+        set last_inst [lindex $order end]
+        if {![string match $::reset_register_pattern [$last_inst getName]]} {
+            lassign [$last_inst getLocation] last_x last_y
+            set best ""
+            foreach inst $order {
+                if {![string match $::reset_register_pattern [$inst getName]]} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $inst]
+                }
+            }
+            if {$best ne ""} {
+                set inst [lindex $best 1]
+                set index [lsearch -exact $order $inst]
+                set order [concat [lreplace $order $index $index] [list $inst]]
+            }
+        }
+
+        set net [port_net "scan_in\[$chain\]"]
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [output_net [$inst findITerm QN]]
+        }
+        set buffer [$block findInst "scan_out_buffer_$chain"]
+        set input [$buffer findITerm A]
+        dict set old [$input getNet] 1
+        $input disconnect
+        $input connect $net
+        lappend lengths [llength $order]
+    }
+    foreach net [dict keys $old] {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
+            remove_dead_net $net
+        }
+    }
+    puts "scan: chains stitched again by clock leaf, $joins joins between leaves, chains of [join $lengths {, }]"
+}

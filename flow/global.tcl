@@ -241,7 +241,9 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The placer's own timing repairs are not kept: they left about 9,000 buffers and inverter pairs that
+# the repairs after placement, with legal cells, need only in part.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 foreach blockage $junctions {
     odb::dbBlockage_destroy $blockage

@@ -1,6 +1,9 @@
 # CELLS
 # Every flip-flop must be a DFFHQN, whose scan twin is SDFH. The D flip-flop with Q, the negative-edge,
-# set/reset and latch cells stay out, as do the weak xp cells, which crowd the routing.
+# set/reset and latch cells stay out. The xp and x1p sizes stay out too, although the inverting gates
+# among them place and route: with them synthesis breaks the wide AND-OR gates into chains of two- and
+# three-input NAND and NOR gates. The small NAND, NOR and inverter sizes alone took the cells from
+# 71,500 to 75,800 at global route, and other sets added 3,300 to 12,300 cells in synthesis.
 set dont_use_cells {DFFHQx4_* DFFLQ* DFFASR* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 set slvt_share_max 0.32               ;# of the placed cells
 
@@ -77,6 +80,7 @@ set clock_pin_slew 45                  ;# ps at SS; wire sets most of it, and si
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_lead 20                ;# ps before the registers' mean, for hold at the macro inputs
+set macro_tap_reach 100.0              ;# um from a macro buffer to the tree net that feeds it
 set setup_margin 20                    ;# ps, repair aim before routing
 set hold_margin 10                     ;# ps, at SS and FF
 set routed_hold_margin 5               ;# ps, on the routed layout
