@@ -103,7 +103,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped after the floorplan and the eight chains stitched after global placement"
+reason = "scan flip-flops are swapped after the floorplan, and the eight chains are stitched after global placement and again by clock leaf after the clock tree"
 
 # STRUCTURE
 
@@ -163,3 +163,20 @@ fails = "bench:run/test=same_set"
 [[fault]]
 patch = "tests/faults/csr_phase_inverted.patch"
 fails = "bench:run/test=ctrl_reset"
+
+# AREA AND POWER OF RELEASE 1.1
+# Placed standard cells without taps and fillers, their area, and their power at TT on the sustained
+# workload (the memories' fixed figure taken off), against release 1.0's 82,568 cells, 12,350 um2 and
+# 19.74 mW.
+[[goal]]
+figure = "placed_cells"
+max = 72000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12350
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.77
