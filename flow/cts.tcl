@@ -292,7 +292,7 @@ dict for {net leaf} [clock_network] {
 puts "clock tree: $ruled trunk and branch nets on the double rule"
 
 # SCAN ORDER
-restitch_scan_chains $scan_chains $sync_first_stage
+restitch_scan_chains $scan_chains $sync_first_stage $core_reset_source
 
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which the constraints read from the

@@ -206,21 +206,83 @@ proc nearest_first {flops x y} {
     return [list $order $x $y]
 }
 
-proc restitch_scan_chains {count first_stage_pattern} {
+# Registers that the core reset clears: ungated, or behind a gate that the reset opens, with the reset
+# among the inputs of the gate before the data pin. The reset is traced from the synchronizer's last
+# stage through buffers and inverters.
+proc reset_tree {source_pattern} {
+    set nets {}
+    set pending {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $source_pattern [$inst getName]]} {
+            lappend pending [[$inst findITerm QN] getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $nets $net]} continue
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    return $nets
+}
+
+proc reads_net {iterm nets} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [dict exists $nets [$input getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc cleared_by_reset {inst nets} {
+    if {![reads_net [$inst findITerm D] $nets]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 1 }
+        set cell [[$driver getMaster] getName]
+        if {[string match ICG* $cell]} {
+            return [reads_net [$driver findITerm ENA] $nets]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc restitch_scan_chains {count first_stage_pattern reset_source} {
     set block [ord::get_db_block]
-    set old {}
+    set nets [reset_tree $reset_source]
+    set cleared {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set si [$inst findITerm SI]
-        if {[$si getNet] ne "NULL"} {
-            dict set old [$si getNet] 1
-            $si disconnect
+        if {[string match SDFH* [[$inst getMaster] getName]] && [cleared_by_reset $inst $nets]} {
+            dict set cleared $inst 1
         }
     }
 
     set flops [lsort -integer -index 1 [scan_flops]]
     set total [llength $flops]
-    set lengths {}
+    set orders {}
     set joins 0
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
@@ -265,44 +327,74 @@ proc restitch_scan_chains {count first_stage_pattern} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
             incr end -1
         }
+        lappend orders $order
+    }
 
-        # A chain ends on a register that its reset clears, so that scan_out is known once the reset has
-        # acted: the one nearest the last stage moves to the end.
+    # A chain ends on a register that the core reset clears, so that scan_out is known once the reset
+    # has acted: the one of its own nearest the last stage moves to the end, or, in a chain without
+    # one, the nearest of another chain changes places with the last stage.
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set order [lindex $orders $chain]
         set last_inst [lindex $order end]
-        if {![string match $::reset_register_pattern [$last_inst getName]]} {
-            lassign [$last_inst getLocation] last_x last_y
-            set best ""
-            foreach inst $order {
-                if {![string match $::reset_register_pattern [$inst getName]]} continue
-                lassign [$inst getLocation] x y
-                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $inst]
-                }
-            }
-            if {$best ne ""} {
-                set inst [lindex $best 1]
-                set index [lsearch -exact $order $inst]
-                set order [concat [lreplace $order $index $index] [list $inst]]
+        if {[dict exists $cleared $last_inst]} continue
+        set best ""
+        foreach inst $order {
+            if {![dict exists $cleared $inst]} continue
+            set reach [distance $inst $last_inst]
+            if {$best eq "" || $reach < [lindex $best 0]} {
+                set best [list $reach $inst]
             }
         }
+        if {$best ne ""} {
+            set index [lsearch -exact $order [lindex $best 1]]
+            lset orders $chain [concat [lreplace $order $index $index] [list [lindex $best 1]]]
+            continue
+        }
+        for {set other 0} {$other < $count} {incr other} {
+            if {$other == $chain} continue
+            foreach inst [lrange [lindex $orders $other] 0 end-1] {
+                if {![dict exists $cleared $inst]} continue
+                set reach [distance $inst $last_inst]
+                if {$best eq "" || $reach < [lindex $best 0]} {
+                    set best [list $reach $inst $other]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "scan: no register that the reset clears for the end of chain $chain"
+        }
+        lassign $best reach inst other
+        set index [lsearch -exact [lindex $orders $other] $inst]
+        lset orders $other $index $last_inst
+        lset orders $chain end $inst
+    }
 
+    set old {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            dict set old [$si getNet] 1
+            $si disconnect
+        }
+    }
+    set lengths {}
+    for {set chain 0} {$chain < $count} {incr chain} {
         set net [port_net "scan_in\[$chain\]"]
-        foreach inst $order {
+        foreach inst [lindex $orders $chain] {
             [$inst findITerm SI] connect $net
             set net [output_net [$inst findITerm QN]]
         }
-        set buffer [$block findInst "scan_out_buffer_$chain"]
-        set input [$buffer findITerm A]
+        set input [[$block findInst "scan_out_buffer_$chain"] findITerm A]
         dict set old [$input getNet] 1
         $input disconnect
         $input connect $net
-        lappend lengths [llength $order]
+        lappend lengths [llength [lindex $orders $chain]]
     }
     foreach net [dict keys $old] {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
             remove_dead_net $net
         }
     }
-    puts "scan: chains stitched again by clock leaf, $joins joins between leaves, chains of [join $lengths {, }]"
+    puts "scan: chains stitched again by clock leaf, $joins joins between leaves, [dict size $cleared] registers that the reset clears, chains of [join $lengths {, }]"
 }

@@ -57,6 +57,7 @@ set scan_chains 8
 set scan_out_buffer BUFx4_ASAP7_75t_R
 set reset_register_pattern {*_SDFF*}   ;# registers with a synchronous reset, as synthesis names them
 set sync_first_stage {*sync*stage1*}
+set core_reset_source {*u_core_sync.stage2*}   ;# its QN is the core reset
 
 # PLACEMENT
 set channel_regions 1                  ;# way-group logic fenced into its macro channel
