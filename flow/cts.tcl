@@ -110,6 +110,15 @@ proc clock_network {} {
     return $nets
 }
 
+proc reaches_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match SDF* [$master getName]] || [$master isBlock]} { return 1 }
+    }
+    return 0
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -161,7 +170,7 @@ foreach buffer $macro_buffers {
     lassign [$buffer getLocation] buffer_x buffer_y
     set candidates {}
     dict for {net leaf} [clock_network] {
-        if {$leaf || $net eq $current} continue
+        if {$net eq $current || [reaches_registers $net]} continue
         set driver [driver_of $net]
         if {$driver eq ""} continue
         lassign [[$driver getInst] getLocation] x y

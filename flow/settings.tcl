@@ -64,8 +64,11 @@ set channel_regions 1                  ;# way-group logic fenced into its macro 
 set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 set place_density 0.65
-set junction_density 45               ;# percent, around the LRU macros where the arms meet the column
-set junction_reach 4.0                ;# um beyond the gap on either side of an LRU macro
+set max_slew 320                      ;# ps, the library's limit
+set register_slew_share 0.8           ;# of it, above which a register is upsized before repair
+set register_upsize_pattern {*g_group*} ;# the way groups' registered words, in their channels
+set junction_density 30               ;# percent, around the LRU macros where the arms meet the column
+set junction_reach 8.0                ;# um beyond the gap on either side of an LRU macro
 set tap_distance 25
 
 # ROUTING
