@@ -17,9 +17,9 @@ remove_fillers
 # HOLD BUFFERS LEFT WITH SLACK
 # Hold was padded on estimated wires at the clock tree and the global route. On the routed wires many
 # of those buffers leave more hold slack than the routed margin needs, at SS and FF: each goes if the
-# slack through it, less its own delay, still keeps that margin and a guard. Buffers on port paths stay,
-# since the shift mode's port budgets are not timed here. The repair below routes the changed nets
-# and pads any end that the estimate missed.
+# slack through it, less its own delay, still keeps that margin and a guard. Buffers on paths from a
+# port stay, since the shift mode's port budgets are not timed here. The repair below routes the
+# changed nets and pads any end that the estimate missed.
 extract_parasitics {*}$extraction
 set removal_guard 0.0                  ;# ps beyond the routed hold margin
 set removed 0
@@ -41,6 +41,11 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     set delay [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
     set spare [expr {[get_property [get_pins $name/Y] slack_min] - $delay}]
     if {$spare < $routed_hold_margin + $removal_guard} continue
+    set from_port 0
+    foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min -group_path_count 20 -endpoint_path_count 20] {
+        if {[[get_property $path startpoint] is_top_level_port]} { set from_port 1 }
+    }
+    if {$from_port} continue
     remove_buffers [get_cells $name]
     incr removed
 }
@@ -48,8 +53,8 @@ puts "hold: $removed hold buffers removed on routed wires"
 
 # SLEW BUFFERS LEFT WITHOUT NEED
 # Repair buffered long nets on placement estimates. The buffers with the fewest loads are tried out on
-# the routed wires, each taken back unless its driver then keeps a fifth of the slew limit in hand,
-# twice the setup margin and the routed hold margin. Each try costs about two seconds, so their
+# the routed wires, each taken back unless its driver and loads then keep a fifth of the slew limit in
+# hand, and the driver twice the setup margin and the routed hold margin. Each try costs about two seconds, so their
 # number is bounded.
 set limit [expr {0.8 * $max_slew}]
 set tries 300
@@ -71,7 +76,10 @@ foreach candidate [lrange [lsort -integer -index 0 [lsort -index 1 $candidates]]
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     begin_trial
     remove_buffers [get_cells $name]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set slew 0.0
+    foreach load [concat [list $pin] [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] {
+        set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
     if {$slew <= $limit && [get_property $pin slack_max] >= 2 * $setup_margin
         && [get_property $pin slack_min] >= $routed_hold_margin} {
         end_trial -keep
