@@ -6,7 +6,7 @@ The chip has 32 slices over 16 MB of LLC, so a slice tracks 512 KB, which is 8,1
 For each line the slice keeps the tag, the MESI state and a 32-bit core-valid vector.
 The line data is held by the data bank next to the slice, and the slice tells the data bank which set and way to use with a 24-bit command.
 
-We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 82,000 placed cells (see Budgets, Cell count).
+We close the slice flat in ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C), with 18 SRAM macros and about 72,000 placed cells (see Budgets, Cell count).
 A second revision (``dir_slice_eco``) changes only I/O timing and the data-bank pin edge, and is made by an ECO on the routed database.
 
 Messages, credits, states, lookup outcomes, ordering rules, registers and resets as seen at the ports are defined in the interface specification.
@@ -487,7 +487,7 @@ The tree as built keeps the trunk and lets the tree builder choose the branches,
 
 * Memory clock buffers. Each channel end (the tag and core-valid macros of one way group) and each LRU macro gets a BUFx8 beside its clock pins before the tree is built, ten in all, placed in the way group's region.
   The tree builder takes them as leaf gates and balances them with the registers, where the pins alone got a macro tree of their own up to 150 ps late.
-* Early memory clocks. A memory buffer that comes later than 20 ps before the registers' mean is fed from the tree net within 100 um whose arrival brings it nearest that aim, and a stage left without loads is removed. Release 1.0 only moved a buffer up one stage where the stage above drove nothing else, and most memory clocks stayed up to 14 ps after the mean, which took about 900 hold buffers at the memory inputs at FF.
+* Early memory clocks. A memory buffer that comes later than 20 ps before the registers' mean is fed from the tree net within 100 um that reaches no register (clock-gate inputs included) and whose arrival brings it nearest that aim, and a stage left without loads is removed. Release 1.0 only moved a buffer up one stage where the stage above drove nothing else, and most memory clocks stayed up to 14 ps after the mean, which took about 900 hold buffers at the memory inputs at FF.
 * Split slow leaves. A leaf buffer whose registers stand along a narrow channel gets a twin on the same input net for the far half of its registers, so that both keep the latency of their level (31 leaves in the routed layout).
 * Double-width trunk and branches. The nets from the pin down to the leaf nets carry the double-width, double-spacing rule, and the leaves keep the default rule, since they reach the registers' pins in full rows. A net that reaches a clock gate counts as a leaf, so the rule stays on the tree above the gates.
 * Scan order by clock leaf. Once the tree stands, each chain is stitched again so that the flip-flops of one leaf net follow each other, nearest first, and the leaves keep the chain's serpentine. Most scan paths then see no skew, and the chains need about 500 hold buffers where release 1.0's chains, stitched by place alone before the tree, needed about 1,460.
@@ -529,37 +529,47 @@ Cell count
 ~~~~~~~~~~
 
 The requirements' 50,000 placed cells was an estimate made before the RTL existed, from about 10,000 flip-flops and 40,000 other cells.
-At ``TRK_ENTRIES`` = 24 the slice places about 82,000 cells, and every one of them serves the function.
-The breakdown below is that of the routed layout of commit f1319e7, without tap and filler cells.
+At ``TRK_ENTRIES`` = 24, release 1.0 placed 82,568 cells and release 1.1 places about 71,800, and every one of them serves the function.
+The breakdown below is that of the routed layout of commit 0094909, without tap and filler cells, with release 1.0's layout of commit 335bde9 beside it (``runs/area_power_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 22 11 11 56
 
    * - kind
-     - cells
+     - release 1.1
+     - release 1.0
      - where they come from
    * - scan flip-flops
      - 13,365
+     - 13,365
      - the request pool with its age matrix (32 entries), the tracker (24 entries of line, victim line, way, requester and ack mask), the registered L words of both banks and the egress queues
    * - inverters
-     - 14,443
-     - mostly at flip-flop outputs, because the kit's scan flip-flop has only an inverted output and every register keeps its polarity
+     - 10,292
+     - 15,124
+     - mostly at flip-flop outputs, because the kit's scan flip-flop has only an inverted output, and the rest in inverter pairs of setup repair
    * - buffers
-     - 8,564
-     - clock tree, hold repair at SS and FF, and repair of long nets
+     - 5,803
+     - 7,567
+     - clock tree, hold repair at SS and FF, repair of long nets, and one for each switching port
    * - clock gates and ties
+     - 277
      - 138
-     - clock gates of the tracker entries, pool entries, L words and register block
+     - 187 clock gates, in front of every group of registers that loads only on an enable, and 90 ties
    * - other logic
-     - 45,596
+     - 42,068
+     - 46,374
      - compare, select and decision logic, most of it reading every tracker entry or pool entry
    * - total
-     - 82,106
+     - 71,805
+     - 82,568
      - 
 
-Each tracker entry costs about 1,010 placed cells: about 370 in the entry itself and the rest in the logic that reads every entry's state (CAM, lock masks, free-entry choice, wake-up and the message arbiters).
-The flip-flops alone, with their inverters, come to about 27,800 cells, more than half the estimate.
+Release 1.1 owes most of the difference to the clock gates, which take the hold multiplexer and most of the inverters off every gated register, and to repairs that the flow no longer keeps or that the routed wires leave without need (``runs/area_power_recovery.rst``).
+
+Every register keeps the polarity of the RTL.
+With the registers free to store the complement, synthesis made 2,414 more cells, 1,379 of them inverters, and in the gated layout 8,502 of the 13,365 registers drive no inverter at all, so the stored polarity is no longer where the inverters are.
+The equivalence, reset and scan checks therefore still pair each register with the RTL's value.
 
 L stage at SS
 ~~~~~~~~~~~~~

@@ -36,4 +36,9 @@ refusal rule, flow from empty        final   +50.6     0         +7.9       0   
 same layout, release run (sign-off)  final   +75.4     0         +6.0       0          0    35,644      ``release.rst``
 ECO revision, flow, release run      final   +50.6     0         +7.9       0          0    35,644      ``release.rst``
 ECO revision, release (sign-off)     final   +74.3     0         +5.4       0          0    35,644      ``release.rst``
+clock gates, no kept placer repairs  final   +45.9     0         +9.3       0          0    34,805      ``area_power_recovery.rst``
+chains end on reset-cleared regs     route   -         -         -          0          626  n/r         ``area_power_recovery.rst``
+LRU junctions 30%, words upsized     final   +41.7     0         +9.1       0          0    34,961      ``area_power_recovery.rst``
+buffers out on routed wires          final   +13.3     0         +5.0       0          0    34,892      ``area_power_recovery.rst``
+ports' hold buffers kept             final   +9.5      0         +5.0       0          0    34,898      ``area_power_recovery.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================

@@ -9,6 +9,29 @@ The block `dir_slice` is closed flat in ASAP7 at 900 MHz (SS, 0.63 V, 100 C), an
 
 The picture is the routed base layout of the release run on commit 335bde9 (`make layout-images`): the four quads of 256x128 macros at the corners, the two LRU register files in the middle band and the keep-out north-east of the centre.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers area and power on the same function, with every target of release 1.0 kept and three goals added to both revisions' sign-off configurations: at most 72,000 placed standard cells, at most 12,350 um2 of their area, and at most 17.77 mW of their power at TT on the sustained workload (`power_mw` less `macro_power_mw`).
+It is not signed off yet: no `make signoff` has run on it, and release 1.0 (below) is still the released state.
+
+What changed, with the record in `runs/area_power_recovery.rst` and the baseline breakdown in `runs/area_power_1_0.rst` (`make area-power`):
+
+* RTL: clock gates in front of every egress queue's slots and pin word, the tracker's control registers, ack masks and outgoing message registers, and each bank's R, L and W words, which loaded on an enable behind a hold multiplexer. The locked bench passes unchanged, and the change has its own review (`doc/design_review.rst`, G1 to G15).
+* Flow: global placement keeps none of its own timing repairs; the scan chains are stitched again by clock leaf after the tree and end on registers that the core reset clears; late memory clock buffers are fed from a nearby tree net; the way groups' words are upsized instead of buffered; the LRU junctions are kept sparser; on the routed layout, hold buffers and slew buffers that the routed wires leave without need are removed and the changed nets routed again.
+* Not taken, with their trials in the record: the xp cell sizes (more cells), registers storing the complement (more cells), lower placement density and other routing aids.
+
+The layout of commit 0094909 (its flow run in a work tree, with four sign-off checks of the base, `runs/area_power_recovery.rst`) meets the three goals:
+
+| goal | release 1.0 (335bde9, sign-off) | layout of 0094909 | source |
+|---|---|---|---|
+| placed standard cells, at most 72,000 | 82,568 | 71,805 (ECO revision 71,811, 6 added) | sign-off `placement`, `make check-eco-tree` |
+| standard-cell area, at most 12,350 um2 | 12,350 | 11,605 | `make area-power` on sign-off `placement` |
+| standard-cell power at TT on the sustained workload, at most 17.77 mW | 19.74 | 14.29 | sign-off `power` |
+
+On that layout the sign-off checks `placement`, `power`, `slack` and `electrical` pass, with setup +24.8 ps at SS (release 1.0: +75.4 ps) and hold +3.1 ps at FF in both modes; its `clocks` and `goals` checks and every other sign-off check are still to run.
+Every own check passed on the layout of the commit before (8bff7f5), whose routed database is the same: layout, clocks at SS, TT and FF, scan flush, four-state reset, and the ECO revision's layout, clocks and clock tree; on 0094909 the layout and the ECO revision's layout and clock tree were checked again.
+That earlier layout had two misses by a hair (one pin's slew 0.321 ns against 0.32 ns, one shift-mode hold path 0.3 ps short), which 0094909 removed.
+
 ## Release 1.0
 
 Release 1.0 hands both revisions to chip integration, and is signed off: both levels end in SIGNOFF PASS in `make signoff` and in `signoff run --release`, with every own check passing.
@@ -20,7 +43,7 @@ Its release run was made on commit 335bde9, from a clean checkout with an empty 
 
 The hand-off views of both revisions (`make handoff`) and the integration notes (`doc/integration.rst`) come with it.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Every figure comes from the release run on commit 335bde9 (`runs/release.rst`), those of `dir_slice_eco` from its second `make signoff`; a figure named "sign-off" is that of the `signoff` command, the others are from the own check named in the last column.
 
@@ -58,6 +81,7 @@ Every figure comes from the release run on commit 335bde9 (`runs/release.rst`), 
 
 Closed:
 
+* Release 1.1's changes on the RTL and the flow, with the baseline breakdown, the review of the clock gates and the three new goals in both configurations (see Release 1.1 above).
 * Release 1.0 is signed off on commit 335bde9 for both revisions: `make signoff` ends in SIGNOFF PASS for `dir_slice` and `dir_slice_eco` with every own check passing (layout, clocks, scan flush and reset for the base; layout, clocks and the clock tree against the base cell for cell, 0 cells added or moved, for the revision), and `signoff run --release` ends in SIGNOFF PASS on each level.
 * Specification (`doc/plan.rst`), interface (`doc/interface.rst`), integration notes with pin tables of both revisions generated from the release run's layouts, and the review tables F1 to F29.
 * Forward progress for a miss to a fully locked set: a per-bank set reservation with its refusal rule, specified, reviewed, model-checked and shown by the bench case that failed on the frozen RTL (`runs/locked_set.rst`).
@@ -66,6 +90,12 @@ Closed:
 * Testbench with its reference model (12 runs, about 8 s), with directed cases for each rule and planted faults that each case catches.
 * Constraints for `func` and `shift`, the flow from synthesis to GDS in about 13 minutes on the fixed outline, the ECO revision as a script on the routed base (`make eco-rev`), and the hand-off views of both revisions (`make handoff`: GDS, LEF, Liberty at SS and FF for both modes, each in a session with one corner, netlist, SPEF for each corner, SDC by mode), checked.
 * The planned size is corrected in the plan, with its breakdown, and the clock tree is described as built.
+
+Open for release 1.1:
+
+* The sign-off run of both revisions on the new RTL and flow (`make signoff` from a clean checkout with an empty build folder, then `signoff run --release` on each level), the hand-off views, the pin tables, the integration notes and the layout pictures of the new layouts, and the figures in `runs/signoff.csv`; the release 1.0 entries above still describe commit 335bde9.
+* The detailed route of the gated netlist closes with no violation, but near its limit: in the trials small changes of the placement left from 16 to 700 violations at the LRU macros' pin edges and in the east arm (`runs/area_power_recovery.rst`).
+* The two bench cases that the clock-gate review asked for (a core reset with messages in the pin registers, a stray ack in an entry's allocation cycle) are not added, since the testbench is locked for this release.
 
 Open, within the bars and not on the pending list:
 
@@ -82,7 +112,7 @@ make ci
 
 It runs `signoff run signoff/dir_slice.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its own checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, floorplan and scan targets), the equivalence of that netlist with the RTL, `signoff run --early` on the placed DEF, and the floorplan checker on a bad layout, which it must reject.
 
-Other targets: `make gds` (the flow to GDS), `make eco-rev` (the ECO revision from the routed base), `make handoff` (both revisions' views in `build/handoff/`), `make pin-tables`, `make macro-margins`, `make signoff` (both revisions to GDS, every sign-off check in every mode and corner for each, then the own checks: floorplan and layout, clock insertion and skew, scan flush and four-state reset for the base, and for the ECO its layout, clocks and clock tree against the base), `make model`, `make equiv`, `make scan-flush`, `make reset-x`.
+Other targets: `make gds` (the flow to GDS), `make eco-rev` (the ECO revision from the routed base), `make handoff` (both revisions' views in `build/handoff/`), `make pin-tables`, `make macro-margins`, `make signoff` (both revisions to GDS, every sign-off check in every mode and corner for each, then the own checks: floorplan and layout, clock insertion and skew, scan flush and four-state reset for the base, and for the ECO its layout, clocks and clock tree against the base), `make model`, `make equiv`, `make scan-flush`, `make reset-x`, and `make area-power` (cells, area and power by kind and unit, after `make signoff`).
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis, layout, simulation and equivalence tools listed with their versions in `tools/README.rst`, together with OpenROAD, KLayout, Verilator and Rumur.
 The design is flat, so flat timing across a hierarchy does not apply.
