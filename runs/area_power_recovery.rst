@@ -171,9 +171,14 @@ cell (``make eco-rev check-eco-layout check-eco-tree``). Its sign-off checks:
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  power        3 of 3 items passed
+   PASS  clocks       13 of 13 items passed
+   ERROR goals        4 of 6 items passed
+         error bench_req_per_kcycle: this run measured no figure bench_req_per_kcycle; ...
+   figures: ... cell_area_um2=11605 power_mw=107.26 ... setup_slack_ns=0.024836 hold_slack_ns=0.00309 cell_power_mw=14.289
 
-Setup is +24.8 ps at SS (release 1.0: +75.4 ps) and hold +3.1 ps at FF in both modes (+6.0 ps). The
-clocks and goals checks of this run had not ended when this record was written.
+The goals that fail are the bench's two, which have no figure in a run without the bench; the three
+new goals and the die area pass. Setup is +24.8 ps at SS (release 1.0: +75.4 ps) and hold +3.1 ps at
+FF in both modes (+6.0 ps).
 
 .. list-table:: Standard cells by kind, release 1.0 against the layout of commit 0094909
    :header-rows: 1

@@ -28,7 +28,7 @@ The layout of commit 0094909 (its flow run in a work tree, with four sign-off ch
 | standard-cell area, at most 12,350 um2 | 12,350 | 11,605 | `make area-power` on sign-off `placement` |
 | standard-cell power at TT on the sustained workload, at most 17.77 mW | 19.74 | 14.29 | sign-off `power` |
 
-On that layout the sign-off checks `placement`, `power`, `slack` and `electrical` pass, with setup +24.8 ps at SS (release 1.0: +75.4 ps) and hold +3.1 ps at FF in both modes; its `clocks` and `goals` checks and every other sign-off check are still to run.
+On that layout the sign-off checks `placement`, `power`, `slack`, `electrical` and `clocks` pass, with setup +24.8 ps at SS (release 1.0: +75.4 ps) and hold +3.1 ps at FF in both modes, and the `goals` check passes the three new goals and the die area (its two bench goals had no figure, since that run left the bench out); every other sign-off check is still to run.
 Every own check passed on the layout of the commit before (8bff7f5), whose routed database is the same: layout, clocks at SS, TT and FF, scan flush, four-state reset, and the ECO revision's layout, clocks and clock tree; on 0094909 the layout and the ECO revision's layout and clock tree were checked again.
 That earlier layout had two misses by a hair (one pin's slew 0.321 ns against 0.32 ns, one shift-mode hold path 0.3 ps short), which 0094909 removed.
 
