@@ -3,7 +3,7 @@ Pujili-DIR integration notes
 
 The directory slice ``dir_slice`` is a flat hard block in ASAP7 with 18 SRAM macros inside.
 It connects to the mesh stop on the south edge, the memory side on the west edge, the data bank on the east edge and the tile's control and test signals on the north edge.
-The ECO revision ``dir_slice_eco`` is identical except for its mesh-stop budgets and the data-bank command pins, which move to the north edge.
+The ECO revision ``dir_slice_eco`` is identical except for its mesh-stop budgets, the data-bank command pins, which move to the north edge, and the few buffers and cell sizes that its repair changes (section ECO revision script).
 Messages, credits and registers are defined in the interface specification.
 
 Outline
@@ -231,13 +231,14 @@ To run it, build the base to its final layout and then the revision:
    make final      # base: build/flow/final/dir_slice.{odb,def,v,spef}
    make eco-rev    # revision: build/eco/final/dir_slice_eco.{odb,def,v,spef,gds}
 
-The script reads the base database, moves the 25 data-bank pins to the north edge in the data bank's order, removes the wires of their nets only and routes them again, and resizes the data-bank output buffers in place for the longer pin wires.
+The script reads the base database, moves the 25 data-bank pins to the north edge in the data bank's order, removes the wires of their nets only and routes them again, and then repairs slew and load with a tenth of each limit in hand, by resizing cells in place and adding buffers; setup and hold are repaired only where they fail.
 It times the revision with the mesh-stop budgets of 560 ps in and 580 ps out from ``constraints/eco/``, and it reports the cells it added, moved, resized and removed against the base.
 It keeps the macros and their places, every other pin, every clock buffer and clock gate with its master and place, every flip-flop on its clock leaf, and every other cell's place.
 ``make check-eco-layout`` and ``make check-eco-tree`` check the pin order and the clock tree against the base, cell for cell.
 
-In the release 1.0 run (commit 335bde9, ``runs/release.rst``) the script moved the 25 pins, added, moved and removed no cell, resized 15 data-bank output buffers in place, and left the clock tree (758 cells, 66 of them clock gates, and 13,385 sinks) as it was.
-Its sign-off on that layout ended in SIGNOFF PASS in ``make signoff`` and in its release run (``runs/release.rst``): setup +74.3 ps at SS and hold +5.4 ps at FF, the mesh-stop budgets of 560 ps in and 580 ps out met, IR drop 2.15% on VDD and 2.14% on VSS, 112.7 mW, and every own check of the revision passing.
+In the release 1.1 run (commit 37863de, ``runs/release_1_1.rst``) the script moved the 25 pins, added 6 buffers where its repair found a slew above nine tenths of the limit (the margin that it keeps) on its extraction (one on the output ``dbk_cmd_data[18]``, five on nets inside the block), moved and removed no cell, resized 34 cells in place, and left the clock tree (1,131 cells, 187 of them clock gates, and 13,385 sinks) as it was.
+Its sign-off on that layout ended in SIGNOFF PASS in ``make signoff`` and in its release run: setup +24.8 ps at SS and hold +3.0 ps at FF, the mesh-stop budgets of 560 ps in and 580 ps out met, IR drop 2.13% on VDD and 2.00% on VSS, 107.3 mW (14.32 mW of it in the standard cells), and every own check of the revision passing.
+On the flow's timing of the revision at SS, setup slack is +272.4 ps on the mesh inputs under the 560 ps budget, +274.4 ps on the mesh outputs under the 580 ps budget and +132.5 ps on the data-bank outputs.
 
 What the release run does not cover
 -----------------------------------

@@ -132,6 +132,12 @@ Trials not taken
    * - routability-driven global placement
      - the same placement
 
+Not tried: a threshold swap by slack for leakage. The flow leaves the threshold to synthesis and
+repair, and in release 1.1's layout leakage is 0.091 mW of the 14.29 mW, 0.069 mW of it in the 3,162
+SLVT cells (4.4% of the cells, against the 32% limit; ``area_power_1_1.rst``, Leakage by threshold
+voltage). Swapping every SLVT cell to LVT would save at most about 0.06 mW, 0.4% of the standard-cell
+power, while the setup margin at SS is +24.8 ps; the swap stays open.
+
 Layouts of commits 8bff7f5 and 0094909
 --------------------------------------
 
@@ -180,7 +186,7 @@ The goals that fail are the bench's two, which have no figure in a run without t
 new goals and the die area pass. Setup is +24.8 ps at SS (release 1.0: +75.4 ps) and hold +3.1 ps at
 FF in both modes (+6.0 ps).
 
-.. list-table:: Standard cells by kind, release 1.0 against the layout of commit 0094909
+.. list-table:: Standard cells by kind, release 1.0 against release 1.1 (the layout of commit 0094909)
    :header-rows: 1
    :widths: 34 11 11 11 11 11 11
 
@@ -251,9 +257,11 @@ FF in both modes (+6.0 ps).
 Registers behind a clock gate went from 6,016 (45.0%) to 10,969 (82.1%). The registers' own power,
 most of it at their clock pins, fell from 1.62 mW gated and 8.20 mW ungated to 3.00 mW gated and
 2.77 mW ungated. Leakage fell from 0.114 mW to 0.091 mW, with SLVT at 4.4% of the cells (6.7%). The
-full breakdown is that of ``make area-power`` on these runs; it is not committed, since the release
-run's layout replaces it.
+full breakdown, by kind and by unit, is ``area_power_1_1.rst`` (with ``area_power_1_1.tsv``), which
+``make area-power`` wrote on the release run's build.
 
-Not run on these layouts: the other sign-off checks (function, logic, equivalence, crossings, decks,
-IR drop) and the ECO revision's sign-off checks, which ``make signoff`` runs; the layout was made in
-a work tree at 7 threads, not from a clean checkout.
+The layout of commit 0094909 was made in a work tree at 7 threads, not from a clean checkout, and
+the other sign-off checks did not run on it. The release run of release 1.1 (``release_1_1.rst``), on
+commit 37863de from a clean checkout with an empty build folder at the same 7 threads, made the same
+layout again (71,805 cells, 11,605 um2, 14.289 mW, setup +24.8 ps, hold +3.1 ps) and ran every
+sign-off check of both revisions on it; the table above is that run's figures.

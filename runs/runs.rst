@@ -41,4 +41,8 @@ chains end on reset-cleared regs     route   -         -         -          0   
 LRU junctions 30%, words upsized     final   +41.7     0         +9.1       0          0    34,961      ``area_power_recovery.rst``
 buffers out on routed wires          final   +13.3     0         +5.0       0          0    34,892      ``area_power_recovery.rst``
 ports' hold buffers kept             final   +9.5      0         +5.0       0          0    34,898      ``area_power_recovery.rst``
+release 1.1, flow from empty         final   +9.5      0         +5.0       0          0    34,898      ``release_1_1.rst``
+same layout, release 1.1 (sign-off)  final   +24.8     0         +3.1       0          0    34,898      ``release_1_1.rst``
+ECO revision, flow, release 1.1      final   +9.5      0         +5.0       0          0    34,898      ``release_1_1.rst``
+ECO revision, release 1.1 sign-off   final   +24.8     0         +3.0       0          0    34,898      ``release_1_1.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
