@@ -53,13 +53,6 @@ sdc = ["constraints/eco/func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
-# MESH-STOP BUDGETS OF THE REVISION
-# The specification raises the mesh stop's input and output delays to 560 and 580 ps in this revision.
-# They are held in constraints/eco/ports.sdc, which this configuration's modes read, and the slack check
-# times every mesh-stop path against them. Port entries here cannot carry them: for each port the first
-# matching entry binds, and that is the included limits' entry of 400 and 420 ps, so a tighter entry
-# added here is never applied (a trial with 600 ps for req_* passed the sdc check on 560 ps).
-
 # PORT BUDGETS OUTSIDE THE SPECIFICATION
 # The specification budgets the functional links only. The test ports keep the base's 400 and 420 ps in
 # the functional mode, because the tile's test controller is not re-budgeted with the mesh stop. Every
