@@ -428,10 +428,10 @@ $(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_ff.spef: $(2)/$(1).def
 
 $(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).def flow/handoff_abstract.tcl scripts/abstract_lef.py $(4)
 	@mkdir -p $$(@D)/logs
-	HANDOFF_DB=$(2)/$(1).odb HANDOFF_OUT=$$@.raw $(PNR_RUN) flow/handoff_abstract.tcl > $$(@D)/logs/abstract.log 2>&1 \
-	  || { tail -20 $$(@D)/logs/abstract.log; exit 1; }
-	python3 scripts/abstract_lef.py $$@.raw $$@ --config $(4)
-	@rm $$@.raw
+	HANDOFF_DB=$(2)/$(1).odb HANDOFF_OUT=$$@.raw HANDOFF_KEEPOUT=$$@.keepout $(PNR_RUN) flow/handoff_abstract.tcl \
+	  > $$(@D)/logs/abstract.log 2>&1 || { tail -20 $$(@D)/logs/abstract.log; exit 1; }
+	python3 scripts/abstract_lef.py $$@.raw $$@ --config $(4) --keepout $$@.keepout
+	@rm $$@.raw $$@.keepout
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/$(1).def flow/handoff_sdc.tcl $(3)/%.sdc $(SDC_FILES)
 	@mkdir -p $$(@D)/logs
@@ -440,6 +440,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/$(1).def flow/handoff_sdc.tcl $(3)/%.sdc $(SDC_
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(eval $(call handoff_model,$(1),$(2),$(3),$(mode),$(corner)))))
 
+$(1)_LAYOUT := $(2)/$(1).def
 $(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _ss.spef _ff.spef $(HANDOFF_MODES:%=_%.sdc) \
 	$(foreach mode,$(HANDOFF_MODES),_$(mode)_ss.lib _$(mode)_ff.lib))
 endef
@@ -458,20 +459,31 @@ endef
 $(eval $(call handoff_level,$(DESIGN_TOP),$(FINAL),constraints,$(SIGNOFF_CONFIG)))
 $(eval $(call handoff_level,$(ECO_LEVEL),$(ECO_FINAL),constraints/eco,signoff/$(ECO_LEVEL).toml))
 
+# The abstract must leave the layout's keep-out open on every layer that the layout keeps free there.
 handoff_check = python3 scripts/check_handoff.py $(1) --lef $(filter %.lef,$(1)) --netlist $(filter %.v,$(1)) \
-	--top $(DESIGN_TOP)
+	--top $(DESIGN_TOP) --layout $(2)
 
 handoff: $($(DESIGN_TOP)_VIEWS) $($(ECO_LEVEL)_VIEWS)
 	@failed=""; $(foreach level,$(DESIGN_TOP) $(ECO_LEVEL),echo "$(level):"; \
-	  $(call handoff_check,$($(level)_VIEWS)) || failed="$$failed $(level)";) \
+	  $(call handoff_check,$($(level)_VIEWS),$($(level)_LAYOUT)) || failed="$$failed $(level)";) \
 	  if [ -n "$$failed" ]; then echo "handoff: failed:$$failed"; exit 1; fi
 
-# A pair whose abstract lacks two ports and has one of its own, and a model that does not exist.
+# A pair whose abstract lacks two ports and has one of its own, and a model that does not exist. Then a small
+# layout's abstract closed over the whole die as the abstract writer leaves it, keep-out included, which must
+# fail, after the same abstract with the keep-out open, which must pass.
+keepout_case = python3 scripts/check_handoff.py tests/cases/handoff_keepout_$(1).lef tests/cases/handoff_keepout.v \
+	--lef tests/cases/handoff_keepout_$(1).lef --netlist tests/cases/handoff_keepout.v --top keepout_case \
+	--layout tests/cases/handoff_keepout.def
+
 check-handoff-case:
 	@if python3 scripts/check_handoff.py tests/cases/handoff_ports.lef tests/cases/handoff_ports.v \
 	    $(HANDOFF)/case/missing.lib --lef tests/cases/handoff_ports.lef --netlist tests/cases/handoff_ports.v \
 	    --top port_case; then echo "the hand-off check passed bad views"; exit 1; \
 	else echo "the hand-off check rejected the bad views, as it must"; fi
+	@$(call keepout_case,open) > /dev/null || \
+	  { echo "the hand-off check failed an abstract with the keep-out open"; exit 1; }
+	@if $(call keepout_case,closed); then echo "the hand-off check passed an abstract that closes the keep-out"; exit 1; \
+	else echo "the hand-off check rejected the abstract that closes the keep-out, as it must"; fi
 
 clean-flow:
 	rm -rf $(BUILD)

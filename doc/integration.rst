@@ -173,7 +173,7 @@ Hand-off views
 --------------
 
 Both ``dir_slice`` and ``dir_slice_eco`` are delivered with the same set of views.
-``make handoff`` builds them from each revision's final layout into ``build/handoff/LEVEL/`` and checks that every view exists and is not empty, and that the abstract's signal pins are exactly the netlist's ports.
+``make handoff`` builds them from each revision's final layout into ``build/handoff/LEVEL/`` and checks that every view exists and is not empty, that the abstract's signal pins are exactly the netlist's ports, and that the abstract leaves the keep-out open on every layer that the layout keeps free there (M1 to M7).
 The cell name is ``dir_slice`` in every view of both revisions, so either revision drops into the same place in the tile.
 
 .. list-table::
@@ -187,8 +187,8 @@ The cell name is ``dir_slice`` in every view of both revisions, so either revisi
      - full layout with the standard cells merged in; the memories are left as empty cells
      - the GDS merge of the flow (``scripts/merge_gds.py``), copied
    * - ``LEVEL.lef``
-     - abstract with the signal pin shapes, obstructions over the whole die on M1 to M8 (the keep-out included), and the supply pins
-     - the router's abstract writer (``flow/handoff_abstract.tcl``), then ``scripts/abstract_lef.py`` for the supply pins
+     - abstract with the signal pin shapes, the supply pins, and obstructions on M1 to M8 over the whole die except the keep-out, which is open on M1 to M7 and closed on M8 only along the three supply straps that cross it
+     - the router's abstract writer (``flow/handoff_abstract.tcl``), then ``scripts/abstract_lef.py`` for the supply pins and the keep-out
    * - ``LEVEL_func_ss.lib``, ``LEVEL_func_ff.lib``
      - timing model of the block in the ``func`` mode at SS and at FF
      - ``flow/handoff_model.tcl``, one corner a session

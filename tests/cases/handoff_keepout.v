@@ -1,0 +1,6 @@
+module keepout_case (a,
+    y);
+ input a;
+ output y;
+
+endmodule
