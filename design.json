@@ -11,6 +11,7 @@
     "rtl/dir_rr_arb.sv",
     "rtl/dir_in_queue.sv",
     "rtl/dir_out_queue.sv",
+    "rtl/dir_msg_fifo.sv",
     "rtl/dir_plru.sv",
     "rtl/dir_way_group.sv",
     "rtl/dir_bank.sv",

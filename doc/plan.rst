@@ -62,7 +62,7 @@ Units
      - 72-bit credited request link, 16-entry ingress buffer, 16-entry park store for waiting requests, credit return
    * - arbiter
      - ``dir_arb``
-     - per bank and per cycle, picks the oldest eligible request, woken requests first
+     - per bank and per cycle, picks the oldest eligible request, the bank's reservation holder first
    * - bank pipeline (2)
      - ``dir_bank``
      - read, 16-way compare, hit and victim decision, write, message build
@@ -77,7 +77,7 @@ Units
      - ``TRK_ENTRIES`` entries for fills, writebacks and invalidations, the CAM and way locks of both banks, and the messages sent after a pass
    * - response out
      - ``dir_rsp_out``
-     - 40-bit credited response link
+     - 40-bit credited response link, with queues for each bank's pass responses, held WB_ACKs and entry answers
    * - invalidate and ack
      - ``dir_inv``
      - 80-bit multicast invalidate out, 12-bit acks in
@@ -137,6 +137,15 @@ A reserves one response slot and one data-bank command slot for the pass.
 L checks room for a memory request or an invalidate, and a pass without that room waits like a conflict.
 W therefore never stalls, and hits are still answered while the memory side is full.
 
+The response link has four queues in front of its pin register: one of 8 for the responses of each bank's passes, one of 4 for WB_ACKs that wait for their ``WR_CORE``, and one of 8 for the answers of tracker entries.
+A pass response carries the cycle in which its pass started in A, modulo 16, and among the pass responses and WB_ACKs that can leave the oldest goes first.
+So a hit that was held in R behind writing passes is not passed by a younger hit of the other bank, and the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
+An entry answer leaves when no pass response can, or once pass responses have gone ahead of it in 15 cycles in which it could have left, which bounds the time until its entry retires.
+A bank starts a pass in A only while its queue has room for its passes already past A and one more, and the tracker chooses an answer only while the answer queue has room for it.
+A WB_ACK waits until its ``WR_CORE`` loads the data-bank pins and can load the response pins in the same cycle.
+It waits in its own queue, so the later responses of its bank do not wait for the data-bank link, and only while that queue is full does it wait in its bank's queue.
+An entry answer waits until the last data-bank command of its entry is at the pins.
+
 Tracker entries and the last egress slots are decided in L but taken in W, so the checks count every write that can still come.
 
 * The tracker offers each bank a free entry a cycle ahead, the lowest to bank 0 and the highest to bank 1.
@@ -159,12 +168,12 @@ Read hit
   The pass writes the new core-valid word and updates the LRU.
 
 Read hit on a line held exclusive by another core
-  The pass writes the final state and allocates an entry, which sends the owner a ``DOWNGRADE``.
+  The pass writes the final state, allocates an entry and sends the owner a ``DOWNGRADE``.
   A dirty ack makes the entry send ``WR_CORE`` for the owner's data first.
   The requester is answered after the ack.
 
 Ownership or upgrade with other holders
-  The pass writes the final state, and the entry sends one multicast ``INV`` to the other holders.
+  The pass writes the final state, allocates an entry and sends one multicast ``INV`` to the other holders.
   The entry answers when every core in its mask has acked.
 
 Miss
@@ -195,7 +204,9 @@ While the park store is full, a request that has to wait stays in the ingress bu
 Each parked request keeps its cause (the entry it matched, or the resource it lacked).
 Its eligibility is evaluated in each cycle from the present state, such as the matched entry's valid bit, and not from a retirement pulse.
 A request that matched an entry in the cycle in which the entry retired is therefore eligible again in the next cycle.
-The arbiter takes woken requests before new ones, and among them the oldest.
+The arbiter takes the oldest eligible request of its bank, after the bank's reservation holder, and it does not matter whether that request waits in the park store or in the ingress buffer or has not waited at all.
+A waiting request is therefore passed only by older requests, by the holder, and once each time it becomes eligible by a new request that takes the direct path while the oldest is staged, and each returned credit or freed entry goes to the oldest request that waits for it.
+A request that has to wait in the ingress buffer moves to a free park place in the order of pool indices. The move returns its ingress credit and leaves its turn unchanged.
 
 Requests to one line are chained in arrival order in the request pool, which holds every request from its arrival until its pass completes, parked or not.
 A request that arrives while an older one to its line is in the pool depends on it and is not dispatched before that one has completed.
@@ -214,7 +225,7 @@ Each bank therefore holds one set reservation: the row, the holder's pool index,
   While either bank's reservation is stalled, no pass other than a holder takes an entry, the tracker offers a single free entry to the stalled bank, and an offer to a busy L stage is withheld only if that pass may take it.
   Every pass that needs memory or invalidate room also needs an entry, so the room drains to the holder as well.
 * The holder releases the reservation when its pass proceeds, at the end of L. The stalled bit clears only then or at a core reset.
-* The arbiter takes an eligible holder before every other request of its bank, and ranks requests held by a reservation with the parked ones.
+* The arbiter takes an eligible holder before every other request of its bank, and requests held by a reservation take their turn by age like every other request.
   While any of them waits, new requests of that bank go through the pool instead of the direct path.
 * A miss that finds all ways locked while its bank holds no reservation does not take it if an older request of the bank waits on that bank's reservation. It waits as a held request instead and is eligible at once, so a released reservation goes to the oldest request held behind it, even one that is still between its W stage and the pool.
 
@@ -590,6 +601,7 @@ Hit latency
 Pin to pin, a hit passes the input register, A, R, L, W and the output register.
 The request is captured in the cycle it arrives, and the response leaves in the fifth cycle after, so an unloaded hit takes 5 cycles.
 Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
+The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers and the oldest of them goes first.
 
 Throughput
 ~~~~~~~~~~
@@ -737,6 +749,14 @@ From here on an RTL change needs a reason from a report, a review finding or a f
      - bench case ``write_turns`` failed on the frozen RTL: the arbiter marked the requesters below the last grant instead of those above it, so it always took the lowest-numbered entry (WRITEs left as 17 to 22, then 0 while entry 23 waited)
    * - a miss is refused a free reservation while an older request of its bank is held behind it
      - the pipeline model's fixed-order run failed: a newer miss took the released reservation ahead of a held request still on its way to the park store (Protocol and pipeline models)
+   * - the arbiter takes the oldest eligible request of a bank after its reservation holder, wherever the request waits (Park store and wake-up)
+     - bench case ``waiting_request_order`` failed on release 1.1: a miss that waited in the ingress buffer while the park store was full got its READ only after 34 later misses of its bank, because parked requests went first
+   * - the response link queues each bank's pass responses, held WB_ACKs and entry answers apart, and sends the oldest pass response first (Bank pipeline)
+     - bench case ``fill_answers`` failed on release 1.1: read hits took up to 11 cycles, queued behind fill grants that waited for their ``FILL`` commands; the latency run's loaded traffic then showed hits behind a WB_ACK that waited for the data-bank link, and a hit held in R passed by younger hits of the other bank
+   * - a WB_ACK can load the response pins in the cycle in which its ``WR_CORE`` loads the data-bank pins
+     - bench case ``hit_kinds`` failed on release 1.1: a WB behind two writing passes was answered in 8 cycles, because the WB_ACK always left a cycle after its ``WR_CORE``
+   * - ``INJECT.ARM`` is cleared by the control reset only
+     - bench case ``reset_keeps_inject`` failed on release 1.1: a core reset cleared ``ARM``, and an arm written during a core reset read 0 at once
 
 Verification
 ------------
@@ -753,17 +773,17 @@ Each run is selected with ``test=NAME``.
    * - ``workload``
      - sustained mixed traffic over both banks with misses and back-invalidations, prints ``FIGURE req_per_kcycle N`` (at least 990) and gives the activity for power
    * - ``latency``
-     - unloaded hits and hits behind two writing passes of one bank, prints ``FIGURE hit_latency_cycles N`` (at most 7)
+     - hits of every kind answered from their pass (RD_S, RD_X, UPG, WB, EVC), unloaded, behind two writing passes of one bank, while misses of other sets complete at 50% and 80% of a request per clock, and while eight fills return with hits at one per clock (``fill_answers``); hits that meet their set in the slice or a resource conflict are left out and counted by reason; prints ``FIGURE hit_latency_cycles N`` (at most 7)
    * - ``same_set``
      - streams to one set, a core's eviction followed at once by its read of the same line, and order per set and per line
    * - ``castout``
      - back-invalidation, dirty victims and dirty acks, reads of an owned line and of a victim line during its back-invalidation, writebacks and evictions of a victim line that wait for the entry, and retirement in the cycle a matching request is in R
    * - ``limits``
-     - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store, a miss to a fully locked set while other cores keep reading its lines (the bound after the first lock drains), its holder stalled for memory room and for an entry, memory room counted with credits withheld and returned one at a time, a full data-bank queue, and WRITEs taken in turn
+     - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store, a miss to a fully locked set while other cores keep reading its lines (the bound after the first lock drains), its holder stalled for memory room and for an entry, memory room counted with credits withheld and returned one at a time, a full data-bank queue, WRITEs taken in turn, and misses that wait in the ingress buffer while the park store is full getting their READs in arrival order (``waiting_request_order``)
    * - ``errors``
      - parity injection corrupting one pass (counted and logged once, also with the bank idle after it), stray acks and completions, reserved opcodes, error log and interrupt
    * - ``core_reset``
-     - ``rst_core_n`` in mid-traffic with the link models reset alike, a request in the first cycle after the credits return, and a reset while a reservation holder is stalled
+     - ``rst_core_n`` in mid-traffic with the link models reset alike, a request in the first cycle after the credits return, a reset while a reservation holder is stalled, and ``INJECT.ARM`` kept across a core reset and written during one (``reset_keeps_inject``)
    * - ``ctrl_reset``
      - ``rst_ctrl_n`` in mid-traffic with traffic undisturbed, and a register access in the first cycle after it
    * - ``registers``

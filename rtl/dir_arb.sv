@@ -1,4 +1,4 @@
-// Per-bank choice of the oldest eligible request: a reservation holder first, then parked requests.
+// Per-bank choice of the oldest eligible request, a reservation holder first.
 module dir_arb
   import dir_pkg::*;
 (
@@ -11,7 +11,6 @@ module dir_arb
 
   // CANDIDATES
   input  logic [1:0][POOL-1:0]      eligible,
-  input  logic [POOL-1:0]           first_class,      // parked, or held by a set reservation
   input  logic [1:0][POOL-1:0]      holder_first,
   input  logic [1:0]                input_eligible,   // request in the pin register
   input  logic [1:0]                bank_ready,       // the pass register takes a request this cycle
@@ -49,13 +48,12 @@ module dir_arb
   // OLDEST CANDIDATE PER BANK
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [POOL-1:0] holder_eligible;
-    logic [POOL-1:0] first_eligible;
     logic [POOL-1:0] candidate;
     logic [POOL-1:0] oldest;
 
     assign holder_eligible = eligible[bank] & holder_first[bank];
-    assign first_eligible = eligible[bank] & first_class;
-    assign candidate = (|holder_eligible) ? holder_eligible : ((|first_eligible) ? first_eligible : eligible[bank]);
+    // Where a request waits, in the park store or the ingress buffer, does not change its turn.
+    assign candidate = (|holder_eligible) ? holder_eligible : eligible[bank];
 
     always_comb begin
       for (int entry = 0; entry < POOL; entry++) begin

@@ -13,6 +13,7 @@ module dir_bank
   input  logic              a_valid,
   input  req_t              a_req,
   input  logic [POOL_W-1:0] a_src,
+  input  logic [3:0]        a_stamp,         // cycle of the start in A, modulo 16
   output logic              a_ready,
   output logic [1:0]        passes_rsp,      // passes in R and L, and a pass in W with an answer
   output logic [1:0]        passes_dbk,      // passes in R and L, and a pass in W with a data-bank command
@@ -60,6 +61,7 @@ module dir_bank
   // W STAGE MESSAGES
   output logic              rsp_valid,
   output logic [RSP_W-1:0]  rsp_data,
+  output logic [3:0]        rsp_stamp,
   output logic              rsp_hold,        // the answer follows the WR_CORE of the same pass
   output logic              dbk_valid,
   output logic [DBK_W-1:0]  dbk_data,
@@ -108,9 +110,11 @@ module dir_bank
   logic              r_valid;
   req_t              r_req;
   logic [POOL_W-1:0] r_src;
+  logic [3:0]        r_stamp;
 
   logic              l_valid;
   req_t              l_req;
+  logic [3:0]        l_stamp;
   logic              l_cam_line;
   logic              l_cam_victim;
   logic [5:0]        l_cam_id;
@@ -120,6 +124,7 @@ module dir_bank
   logic              w_valid;
   req_t              w_req;
   logic [POOL_W-1:0] w_src;
+  logic [3:0]        w_stamp;
   logic              w_wait;
   logic [2:0]        w_cause;
   logic [5:0]        w_cause_id;
@@ -175,6 +180,7 @@ module dir_bank
   always_ff @(posedge r_clk) begin
     r_req <= a_req;
     r_src <= a_src;
+    r_stamp <= a_stamp;
   end
 
   assign cam_line = r_req.line;
@@ -201,6 +207,7 @@ module dir_bank
   always_ff @(posedge l_clk) begin
     l_req <= r_req;
     l_src <= r_src;
+    l_stamp <= r_stamp;
     l_cam_line <= cam_line_hit;
     l_cam_victim <= cam_victim_hit;
     l_cam_id <= cam_id;
@@ -620,6 +627,7 @@ module dir_bank
   always_ff @(posedge w_clk) begin
     w_req <= l_req;
     w_src <= l_src;
+    w_stamp <= l_stamp;
     w_wait <= d_wait;
     w_cause <= d_cause;
     w_cause_id <= d_cause_id;
@@ -681,6 +689,7 @@ module dir_bank
   assign rsp_valid = w_rsp;
   assign rsp_hold = dbk_valid & (w_dbk_op == DBK_WR_CORE);
   assign rsp_data = {w_rsp_op, w_req.core, w_req.txn, w_req.line[23:0]};
+  assign rsp_stamp = w_stamp;
 
   assign dbk_valid = w_dbk;
   assign dbk_data = {w_dbk_op, w_req.line[0], w_req.line[8:1], w_way, w_req.core, 3'd0};

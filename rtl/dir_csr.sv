@@ -282,9 +282,10 @@ module dir_csr #(
   assign arm_clear_pulse = arm_clear_q & ctrl_phase;
 
   // INJECTION FLAG
-  // A new arm wins over the done of the previous injection in the same cycle.
+  // A control field, so a core reset leaves it armed. A new arm wins over the done of the previous
+  // injection in the same cycle.
   always_ff @(posedge clk) begin
-    if (core_rst || ctrl_rst) begin
+    if (ctrl_rst) begin
       inj_armed_q <= 1'b0;
     end
     else if (arm_set_pulse) begin

@@ -22,7 +22,8 @@ module dir_dbk_out
   output logic [5:0]            rdmem_sent_id,
   output logic [1:0][5:0]       bank_mark,
   output logic [5:0]            tracker_mark,
-  output logic [5:0]            sent_count
+  output logic [5:0]            sent_count,
+  output logic [5:0]            sent_next      // including the command that loads the pins now
 );
 
   localparam int DEPTH = 16;
@@ -65,6 +66,9 @@ module dir_dbk_out
   assign bank_mark[0] = accepted + 6'd1;
   assign bank_mark[1] = accepted + 6'(in_valid[0]) + 6'd1;
   assign tracker_mark = accepted + 6'(in_valid[0]) + 6'(in_valid[1]) + 6'd1;
+
+  // The queue has no credits or holds, so a command loads the pins whenever one is queued or arrives.
+  assign sent_next = sent_count + 6'((count != 5'd0) | (|in_valid));
 
   assign room = ({1'b0, count} + {2'b0, reserved} + 6'(in_valid[2])) <= 6'(DEPTH - 3);
   assign rdmem_sent = dbk_cmd_valid & out_tag[6];

@@ -18,7 +18,6 @@ module dir_req_in
   output logic                       alloc_valid,
   output logic [POOL_W-1:0]          alloc_index,
   output logic [1:0][POOL-1:0]       eligible,
-  output logic [POOL-1:0]            first_class,     // parked, or held by a set reservation
   output logic [1:0][POOL-1:0]       holder_first,    // each bank's reservation holder
   output logic [1:0]                 input_eligible,
   input  logic [1:0][POOL-1:0]       grant,
@@ -140,7 +139,7 @@ module dir_req_in
   end
 
   // SET RESERVATION
-  // Requests held by a reservation rank with parked ones, and a holder goes first in its bank.
+  // A holder goes first in its bank.
   logic [POOL-1:0] resv_cause;
 
   always_comb begin
@@ -151,8 +150,6 @@ module dir_req_in
       holder_first[bank] = {POOL{resv_valid[bank]}} & (POOL'(1) << resv_holder[bank]);
     end
   end
-
-  assign first_class = parked | resv_cause;
 
   // A miss of the pass in L may take a free reservation only if no older request of its bank waits on
   // that bank's reservation, so a released reservation goes to the oldest request held behind it.

@@ -1,4 +1,4 @@
-// Hit response link: queue, pin register and credits.
+// Response link: queues for pass responses and entry answers, pin register and credits.
 module dir_rsp_out
   import dir_pkg::*;
 (
@@ -16,58 +16,324 @@ module dir_rsp_out
   input  logic [2:0][RSP_W-1:0] in_data,
   input  logic [2:0]            in_hold,       // an answer waits for data-bank commands sent ahead of it
   input  logic [2:0][5:0]       in_mark,
+  input  logic [1:0][3:0]       in_stamp,      // cycle in which the pass started in A
+  input  logic [3:0]            pass_clock,    // the present cycle, on the same count
   input  logic [5:0]            dbk_sent_count,
+  input  logic [5:0]            dbk_sent_next, // including the command that loads the data-bank pins now
 
   // ROOM
-  input  logic [3:0]            reserved,      // passes between A and W in both banks that may answer
-  output logic                  room,          // two passes and the tracker may add one each
+  input  logic [1:0][1:0]       passes,        // passes of each bank between A and W that may answer
+  output logic [1:0]            room,          // each bank may start a pass in A
+  output logic                  tracker_room,  // the tracker may choose an answer
 
   // SENT ANSWERS OF THE TRACKER
   output logic [5:0]            tracker_mark,  // count the sent answers reach once the tracker's answer is out
   output logic [5:0]            sent_count
 );
 
-  localparam int DEPTH = 32;
+  localparam int BANK_DEPTH = 8;
+  localparam int WBACK_DEPTH = 4;
+  localparam int ANSWER_DEPTH = 8;
+  localparam int LATE_WAIT = 15;
+  localparam int LATE_AGE = 6;
+  localparam int STAMPED_W = RSP_W + 4;
 
-  logic       credit_q;
-  logic [5:0] count;
-  logic [5:0] accepted;
-  logic       unused_tag;
+  logic credit_q;
 
   // The pin register has no reset; the link partner is quiet while the core domain is in reset.
   always_ff @(posedge clk) begin
     credit_q <= rsp_credit;
   end
 
-  dir_out_queue #(
-    .WIDTH    (RSP_W),
-    .TAG_W    (1),
-    .DEPTH    (DEPTH),
-    .PORTS    (3),
-    .CREDITED (1'b1),
-    .HOLD     (1'b1)
-  ) u_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .test_mode (test_mode),
-    .credit    (credit_q),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .in_tag    ('0),
-    .in_hold   (in_hold),
-    .in_mark   (in_mark),
-    .release_count (dbk_sent_count),
-    .out_valid (rsp_valid),
-    .out_data  (rsp_data),
-    .out_tag   (unused_tag),
-    .count     (count),
-    .accepted  (accepted),
-    .sent      (sent_count)
+  // HELD WB_ACKS
+  // A WB_ACK whose WR_CORE is still queued waits apart, so that later responses of its bank do not
+  // wait for the data-bank link. It may load the pins in the cycle in which its WR_CORE loads the
+  // data-bank pins.
+  logic [1:0]                pass_hold;
+  logic [1:0]                wback_push;
+  logic [1:0][STAMPED_W-1:0] stamped;
+  logic                      wback_ready;
+  logic [STAMPED_W-1:0]      wback_head;
+  logic [WBACK_DEPTH-1:0]    wback_occupied;
+  logic [WBACK_DEPTH-1:0][STAMPED_W-1:0] wback_stored;
+  logic [2:0]                wback_count;
+  logic                      wback_send;
+
+  assign stamped[0] = {in_stamp[0], in_data[0]};
+  assign stamped[1] = {in_stamp[1], in_data[1]};
+  assign pass_hold[0] = in_hold[0] & (dbk_sent_next != in_mark[0]);
+  assign pass_hold[1] = in_hold[1] & (dbk_sent_next != in_mark[1]);
+  assign wback_push = (wback_count <= 3'(WBACK_DEPTH - 2)) ? (in_valid[1:0] & pass_hold) : 2'b00;
+
+  dir_msg_fifo #(
+    .WIDTH (STAMPED_W),
+    .DEPTH (WBACK_DEPTH),
+    .PORTS (2)
+  ) u_wback_queue (
+    .clk           (clk),
+    .rst           (rst),
+    .test_mode     (test_mode),
+    .push          (wback_push),
+    .push_data     (stamped),
+    .push_hold     (2'b11),
+    .push_mark     (in_mark[1:0]),
+    .release_count (dbk_sent_next),
+    .pop           (wback_send),
+    .head_ready    (wback_ready),
+    .head_data     (wback_head),
+    .count         (wback_count),
+    .occupied      (wback_occupied),
+    .stored        (wback_stored)
   );
 
-  assign tracker_mark = accepted + 6'(in_valid[0]) + 6'(in_valid[1]) + 6'd1;
+  // A response to the set of a waiting WB_ACK stays behind it, so that the requests to a line are
+  // answered in their order.
+  function automatic logic wback_set(input logic [8:0] set, input logic [WBACK_DEPTH-1:0] occupied,
+                                     input logic [WBACK_DEPTH-1:0][STAMPED_W-1:0] stored);
+    logic match;
+    match = 1'b0;
+    for (int entry = 0; entry < WBACK_DEPTH; entry++) begin
+      match = match | (occupied[entry] & (stored[entry][8:0] == set));
+    end
+    return match;
+  endfunction
 
-  // Room for two passes started in A and one tracker answer, beside the one entering now
-  assign room = (7'(count) + 7'(reserved) + 7'(in_valid[2])) <= 7'(DEPTH - 3);
+  // PASS RESPONSES OF EACH BANK
+  // A bank's passes answer in the order in which they started. A held WB_ACK comes here only while
+  // its own queue is full, and then holds the responses behind it.
+  logic [1:0]                bank_ready;
+  logic [1:0][STAMPED_W-1:0] bank_next;
+  logic [1:0]                bank_send;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic                 bank_in;
+    logic                 head_ready;
+    logic [STAMPED_W-1:0] head;
+    logic [3:0]           count;
+    logic                 empty;
+    logic [BANK_DEPTH-1:0] unused_occupied;
+    logic [BANK_DEPTH-1:0][STAMPED_W-1:0] unused_stored;
+
+    assign bank_in = in_valid[bank] & ~wback_push[bank];
+    assign empty = count == 4'd0;
+    assign bank_ready[bank] = head_ready | (empty & bank_in & ~pass_hold[bank]);
+    assign bank_next[bank] = empty ? stamped[bank] : head;
+
+    dir_msg_fifo #(
+      .WIDTH (STAMPED_W),
+      .DEPTH (BANK_DEPTH),
+      .PORTS (1)
+    ) u_queue (
+      .clk           (clk),
+      .rst           (rst),
+      .test_mode     (test_mode),
+      .push          (bank_in & ~(bank_send[bank] & empty)),
+      .push_data     (stamped[bank]),
+      .push_hold     (pass_hold[bank]),
+      .push_mark     (in_mark[bank]),
+      .release_count (dbk_sent_next),
+      .pop           (bank_send[bank] & ~empty),
+      .head_ready    (head_ready),
+      .head_data     (head),
+      .count         (count),
+      .occupied      (unused_occupied),
+      .stored        (unused_stored)
+    );
+
+    // Each bank may start a pass in A while the passes already past A keep their places.
+    assign room[bank] = (5'(count) + 5'(passes[bank])) <= 5'(BANK_DEPTH - 1);
+  end
+
+  // ENTRY ANSWERS
+  // An answer leaves once the last data-bank command of its entry is at the pins.
+  logic             answer_hold;
+  logic             answer_push;
+  logic             answer_ready;
+  logic             answer_bypass_ready;
+  logic [RSP_W-1:0] answer_head;
+  logic [ANSWER_DEPTH-1:0] unused_answer_occupied;
+  logic [ANSWER_DEPTH-1:0][RSP_W-1:0] unused_answer_stored;
+  logic [3:0]       answer_count;
+  logic             answer_send;
+  logic             answer_bypass;
+
+  logic [RSP_W-1:0] answer_next;
+
+  assign answer_hold = in_hold[2] & (dbk_sent_count != in_mark[2]);
+  assign answer_next = (answer_count == 4'd0) ? in_data[2] : answer_head;
+  assign answer_bypass_ready = (answer_count == 4'd0) & in_valid[2] & ~answer_hold;
+  assign answer_bypass = answer_send & (answer_count == 4'd0);
+  assign answer_push = in_valid[2] & ~answer_bypass;
+
+  dir_msg_fifo #(
+    .WIDTH (RSP_W),
+    .DEPTH (ANSWER_DEPTH),
+    .PORTS (1)
+  ) u_answer_queue (
+    .clk           (clk),
+    .rst           (rst),
+    .test_mode     (test_mode),
+    .push          (answer_push),
+    .push_data     (in_data[2]),
+    .push_hold     (answer_hold),
+    .push_mark     (in_mark[2]),
+    .release_count (dbk_sent_count),
+    .pop           (answer_send & (answer_count != 4'd0)),
+    .head_ready    (answer_ready),
+    .head_data     (answer_head),
+    .count         (answer_count),
+    .occupied      (unused_answer_occupied),
+    .stored        (unused_answer_stored)
+  );
+
+  // PIN CHOICE
+  // Among the responses of passes and the WB_ACKs released on time, the one whose pass started first
+  // goes, so that a hit held in R is not passed by a younger hit of the other bank. A WB_ACK released
+  // too late to answer in 7 cycles, having waited for the data-bank link, goes after the responses of
+  // passes, and an entry answer after both. Each of these goes at the latest once passed over in
+  // LATE_WAIT cycles in which it could have left, which bounds its wait.
+  logic [4:0] credits;
+  logic       can_send;
+  logic [3:0] stamp_0;
+  logic [3:0] stamp_1;
+  logic [3:0] wback_stamp;
+  logic [3:0] wback_age;
+  logic       wback_late;
+  logic [1:0] bank_clear;
+  logic       wback_first;
+  logic       bank_0_first;
+  logic       bank_1_first;
+  logic       bank_any;
+  logic       answer_any;
+  logic       answer_turn;
+  logic       wback_turn;
+  logic [3:0] answer_wait;
+  logic [3:0] wback_wait;
+
+  assign stamp_0 = bank_next[0][STAMPED_W-1:RSP_W];
+  assign stamp_1 = bank_next[1][STAMPED_W-1:RSP_W];
+  assign wback_stamp = wback_head[STAMPED_W-1:RSP_W];
+  assign wback_age = pass_clock - wback_stamp;
+  assign wback_late = wback_age >= 4'(LATE_AGE);
+
+  // A stamp is no later than another when their distance is under half the stamp range.
+  function automatic logic no_later(input logic [3:0] stamp, input logic [3:0] other);
+    logic [3:0] distance;
+    distance = other - stamp;
+    return distance < 4'd8;
+  endfunction
+
+  assign bank_clear[0] = bank_ready[0] & ~wback_set(bank_next[0][8:0], wback_occupied, wback_stored);
+  assign bank_clear[1] = bank_ready[1] & ~wback_set(bank_next[1][8:0], wback_occupied, wback_stored);
+  assign bank_any = |bank_clear;
+  assign wback_first = wback_ready & ~wback_late & (~bank_clear[0] | no_later(wback_stamp, stamp_0)) &
+                       (~bank_clear[1] | no_later(wback_stamp, stamp_1));
+  assign bank_0_first = bank_clear[0] & ~wback_first & (~bank_clear[1] | no_later(stamp_0, stamp_1));
+  assign bank_1_first = bank_clear[1] & ~wback_first & ~bank_0_first;
+
+  assign can_send = credits != 5'd0;
+  assign answer_any = (answer_ready | answer_bypass_ready) &
+                      ~wback_set(answer_next[8:0], wback_occupied, wback_stored);
+  assign answer_turn = answer_any & (~(bank_any | wback_ready) | (answer_wait == 4'(LATE_WAIT)));
+  assign wback_turn = wback_ready & ~answer_turn & (wback_first | ~bank_any | (wback_wait == 4'(LATE_WAIT)));
+  assign answer_send = can_send & answer_turn;
+  assign wback_send = can_send & wback_turn;
+  assign bank_send[0] = can_send & bank_0_first & ~answer_turn & ~wback_turn;
+  assign bank_send[1] = can_send & bank_1_first & ~answer_turn & ~wback_turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_wait <= 4'd0;
+      wback_wait <= 4'd0;
+    end
+    else begin
+      if (answer_send) begin
+        answer_wait <= 4'd0;
+      end
+      else if (answer_any & can_send) begin
+        answer_wait <= answer_wait + 4'd1;
+      end
+      if (wback_send) begin
+        wback_wait <= 4'd0;
+      end
+      else if (wback_ready & can_send) begin
+        wback_wait <= wback_wait + 4'd1;
+      end
+    end
+  end
+
+  // PIN REGISTER
+  // The pin word is clocked only when it loads or resets.
+  logic       rsp_load;
+  logic       out_load;
+  logic       out_clk;
+
+  assign rsp_load = wback_send | (|bank_send) | answer_send;
+  assign out_load = rst | rsp_load;
+
+  dir_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_mode),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end
+    else begin
+      rsp_valid <= rsp_load;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      rsp_data <= '0;
+    end
+    else if (answer_send) begin
+      rsp_data <= answer_next;
+    end
+    else if (wback_send) begin
+      rsp_data <= wback_head[RSP_W-1:0];
+    end
+    else if (bank_send[0]) begin
+      rsp_data <= bank_next[0][RSP_W-1:0];
+    end
+    else begin
+      rsp_data <= bank_next[1][RSP_W-1:0];
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 5'd0;
+    end
+    else begin
+      credits <= credits + 5'(credit_q) - 5'(rsp_load);
+    end
+  end
+
+  // SEQUENCE COUNTS OF THE ANSWERS
+  logic [5:0] answer_accepted;
+  logic [5:0] answer_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_accepted <= 6'd0;
+      answer_sent <= 6'd0;
+    end
+    else begin
+      answer_accepted <= answer_accepted + 6'(in_valid[2]);
+      answer_sent <= answer_sent + 6'(answer_send);
+    end
+  end
+
+  assign tracker_mark = answer_accepted + 6'd1;
+  assign sent_count = answer_sent;
+
+  // ROOM OF THE TRACKER
+  assign tracker_room = (6'(answer_count) + 6'(in_valid[2])) <= 6'(ANSWER_DEPTH - 1);
 
 endmodule

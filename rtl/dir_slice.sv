@@ -109,8 +109,10 @@ module dir_slice
   req_t [1:0]              dispatch_req;
   logic [1:0][POOL_W-1:0]  dispatch_src;
   logic [1:0][1:0]         passes_rsp;
+  logic [3:0]              pass_clock;
+  logic [1:0][3:0]         rsp_in_stamp;
+  logic [1:0]              rsp_bank_room;
   logic [1:0][1:0]         passes_dbk;
-  logic [3:0]              reserved_rsp;
   logic [3:0]              reserved_dbk;
 
   logic [1:0][LINE_W-1:0]  cam_line;
@@ -124,7 +126,6 @@ module dir_slice
   logic [1:0]              resv_freed;
   logic [1:0]              resv_stalled;
   logic [1:0]              l_holder;
-  logic [POOL-1:0]         first_class;
   logic [1:0][POOL-1:0]    holder_first;
   logic [POOL-1:0][POOL-1:0] pool_older;
   logic [1:0][POOL_W-1:0]  l_src;
@@ -155,7 +156,7 @@ module dir_slice
   logic [2:0][MEM_W-1:0]   mem_in_data;
   logic [1:0]              inv_in_valid;
   logic [1:0][INV_W-1:0]   inv_in_data;
-  logic                    rsp_room;
+  logic                    rsp_tracker_room;
   logic                    dbk_room;
   logic                    mem_pass_room;
   logic                    mem_tracker_room;
@@ -170,6 +171,7 @@ module dir_slice
   logic [5:0]              mem_sent_count;
   logic [5:0]              rsp_sent_count;
   logic [5:0]              dbk_sent_count;
+  logic [5:0]              dbk_sent_next;
 
   logic                    ack_head_valid;
   logic [ACK_W-1:0]        ack_head_data;
@@ -224,7 +226,6 @@ module dir_slice
     .alloc_valid    (alloc_valid_pool),
     .alloc_index    (alloc_index_pool),
     .eligible       (eligible),
-    .first_class    (first_class),
     .holder_first   (holder_first),
     .input_eligible (input_eligible),
     .grant          (grant),
@@ -254,10 +255,20 @@ module dir_slice
     .park_full      (park_full)
   );
 
+  // PASS CLOCK
+  // Marks the cycle in which a pass starts in A, so that the response link can send the oldest first.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      pass_clock <= 4'd0;
+    end
+    else begin
+      pass_clock <= pass_clock + 4'd1;
+    end
+  end
+
   // A reserves a response and a data-bank command for every pass it starts.
-  assign reserved_rsp = 4'(passes_rsp[0]) + 4'(passes_rsp[1]);
   assign reserved_dbk = 4'(passes_dbk[0]) + 4'(passes_dbk[1]);
-  assign bank_ready = a_ready & {2{rsp_room & dbk_room}};
+  assign bank_ready = a_ready & rsp_bank_room & {2{dbk_room}};
 
   dir_arb u_arb (
     .clk            (clk),
@@ -265,7 +276,6 @@ module dir_slice
     .alloc_valid    (alloc_valid_pool),
     .alloc_index    (alloc_index_pool),
     .eligible       (eligible),
-    .first_class    (first_class),
     .holder_first   (holder_first),
     .input_eligible (input_eligible),
     .bank_ready     (bank_ready),
@@ -287,6 +297,7 @@ module dir_slice
     .a_valid        (dispatch_valid[0]),
     .a_req          (dispatch_req[0]),
     .a_src          (dispatch_src[0]),
+    .a_stamp        (pass_clock),
     .a_ready        (a_ready[0]),
     .passes_rsp     (passes_rsp[0]),
     .passes_dbk     (passes_dbk[0]),
@@ -322,6 +333,7 @@ module dir_slice
     .fin_cause_id   (fin_cause_id[0]),
     .rsp_valid      (rsp_in_valid[0]),
     .rsp_data       (rsp_in_data[0]),
+    .rsp_stamp      (rsp_in_stamp[0]),
     .rsp_hold       (rsp_in_hold[0]),
     .dbk_valid      (dbk_in_valid[0]),
     .dbk_data       (dbk_in_data[0]),
@@ -355,6 +367,7 @@ module dir_slice
     .a_valid        (dispatch_valid[1]),
     .a_req          (dispatch_req[1]),
     .a_src          (dispatch_src[1]),
+    .a_stamp        (pass_clock),
     .a_ready        (a_ready[1]),
     .passes_rsp     (passes_rsp[1]),
     .passes_dbk     (passes_dbk[1]),
@@ -390,6 +403,7 @@ module dir_slice
     .fin_cause_id   (fin_cause_id[1]),
     .rsp_valid      (rsp_in_valid[1]),
     .rsp_data       (rsp_in_data[1]),
+    .rsp_stamp      (rsp_in_stamp[1]),
     .rsp_hold       (rsp_in_hold[1]),
     .dbk_valid      (dbk_in_valid[1]),
     .dbk_data       (dbk_in_data[1]),
@@ -458,7 +472,7 @@ module dir_slice
     .cpl_valid      (cpl_head_valid),
     .cpl_data       (cpl_head_data),
     .cpl_take       (cpl_take),
-    .rsp_room       (rsp_room),
+    .rsp_room       (rsp_tracker_room),
     .dbk_room       (dbk_room),
     .mem_room       (mem_tracker_room),
     .rsp_valid      (rsp_in_valid[2]),
@@ -503,8 +517,12 @@ module dir_slice
     .in_hold    (rsp_in_hold),
     .in_mark    (rsp_in_mark),
     .dbk_sent_count (dbk_sent_count),
-    .reserved   (reserved_rsp),
-    .room       (rsp_room),
+    .dbk_sent_next  (dbk_sent_next),
+    .in_stamp   (rsp_in_stamp),
+    .pass_clock (pass_clock),
+    .passes     (passes_rsp),
+    .room       (rsp_bank_room),
+    .tracker_room (rsp_tracker_room),
     .tracker_mark (rsp_mark),
     .sent_count (rsp_sent_count)
   );
@@ -567,7 +585,8 @@ module dir_slice
     .rdmem_sent_id (rdmem_sent_id),
     .bank_mark     (dbk_bank_mark),
     .tracker_mark  (dbk_mark),
-    .sent_count    (dbk_sent_count)
+    .sent_count    (dbk_sent_count),
+    .sent_next     (dbk_sent_next)
   );
 
   // REGISTERS
