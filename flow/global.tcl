@@ -240,6 +240,21 @@ foreach inst [$block getInsts] {
     puts [format "junction at %s: cells at most %d%% in %.1f %.1f %.1f %.1f um" [$inst getName] $junction_density {*}$region]
 }
 
+# KEEP-OUT RING
+# Wires that pass the monitor keep-out turn at its edges on M2 to M7, and global placement packed cells
+# up to the row halo there. A ring of partial blockage keeps cells sparse around it in global placement,
+# as at the junctions, so that the turning wires find tracks.
+lassign [concat [die_point {*}[lrange $keepout 0 1]] [die_point {*}[lrange $keepout 2 3]]] inner_x1 inner_y1 inner_x2 inner_y2
+set outer_x1 [expr {$inner_x1 - $keepout_ring}]
+set outer_y1 [expr {$inner_y1 - $keepout_ring}]
+set outer_x2 [expr {$inner_x2 + $keepout_ring}]
+set outer_y2 [expr {$inner_y2 + $keepout_ring}]
+foreach region [list [list $outer_x1 $outer_y1 $outer_x2 $inner_y1] [list $outer_x1 $inner_y2 $outer_x2 $outer_y2] \
+        [list $outer_x1 $inner_y1 $inner_x1 $inner_y2] [list $inner_x2 $inner_y1 $outer_x2 $inner_y2]] {
+    lappend junctions [create_blockage -region $region -max_density $keepout_ring_density]
+}
+puts [format "keep-out ring: cells at most %d%% within %.1f um" $keepout_ring_density $keepout_ring]
+
 # GLOBAL PLACEMENT
 # The placer's own timing repairs are not kept: they left about 9,000 buffers and inverter pairs that
 # the repairs after placement, with legal cells, need only in part.
