@@ -59,6 +59,8 @@ Every pin of each revision, by edge and in order along it, with its layer and po
 The signal pins are on M4 (west and east edges) and M5 (south and north edges).
 Each mesh-stop and memory-side pin has a flip-flop next to it and no logic in front of it.
 
+A WB_ACK can leave on ``rsp_`` in the same cycle as the ``WR_CORE`` of its pass leaves on ``dbk_cmd_``. The data bank must therefore take the line from the core's writeback buffer no later than the core can free that buffer on the WB_ACK, which reaches the core through the mesh stop.
+
 Data-bank pins in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -101,6 +103,7 @@ Resets
 
 ``rst_core_n`` and ``rst_ctrl_n`` are active low and asynchronous.
 Each is synchronized inside by two flip-flop stages on ``clk``, so ``clk`` must run while a reset is asserted and for three cycles after it is released.
+Each reset must be held low for at least three cycles of ``clk``.
 
 ``rst_core_n`` is the tile's core reset.
 The mesh stop and the memory side must clear their credit counts and transaction state toward the slice with it, so that no credit, ack or completion from before the reset reaches the slice afterwards.
@@ -109,7 +112,7 @@ After ``rst_core_n`` is released, each bank walks its 256 rows to invalid.
 Only then does the slice return its initial credits (16 request, 4 ack, 4 completion), one per cycle.
 A partner sends requests, acks and completions only against credits, so it needs no other wait.
 The slice sends nothing until its walk is done.
-We recommend that the mesh stop and the memory side grant their credits (response, invalidate, memory request) after the slice's first returned credit, because a credit granted before the slice's internal reset has ended is lost.
+The mesh stop and the memory side must grant their first credit (response, invalidate, memory request) only after they have received the slice's first credit on their own link (``req_credit`` and ``mem_cpl_credit``), because a credit granted before the slice's internal reset has ended is lost.
 
 ``rst_ctrl_n`` resets only the register block and bus interface.
 Traffic continues while it is held, and all ready and valid outputs of the bus are low.
@@ -164,6 +167,8 @@ Input and output delays are external delays measured from the mean clock arrival
      - ``clk_ctrl``
      - 890 / 890
      - 890 / 890
+
+Each revision is signed off against these budgets: the sign-off limits of ``dir_slice_eco`` give the mesh-stop links 560 ps in and 580 ps out, and those of ``dir_slice`` 400 ps and 420 ps.
 
 The scan pins are timed only in the shift mode.
 In the functional mode they are held static, and inside the slice both revisions time them with the base's 400 / 420 ps, because the tile's test controller is not re-budgeted with the mesh stop.

@@ -210,7 +210,7 @@ memory request  memory side    as many as its buffer holds, at most 16
 ==============  =============  ==============================================
 
 The slice returns its initial credits only after a core reset has ended and both banks have walked their rows, one per cycle on each of its three links, the three starting within two cycles of each other.
-The mesh stop and the memory side grant their first credit to the slice only after they have received the slice's first credit on their own link (``req_credit`` and ``mem_cpl_credit``), so no credit is lost while the slice leaves reset.
+The mesh stop and the memory side must grant their first credit to the slice only after they have received the slice's first credit on their own link (``req_credit`` and ``mem_cpl_credit``), so no credit is lost while the slice leaves reset.
 A request credit comes back when the request leaves the ingress buffer, either into a bank pass or into the park store.
 An ack or completion credit comes back when the tracker has taken the message.
 ``rst_core_n`` is also the reset of the mesh stop's and memory side's link state toward the slice, so after a core reset every credit count on both ends starts from zero and no message of the old traffic arrives.
@@ -245,24 +245,24 @@ The tables give the state and vector written by the pass, the messages sent from
 
 Read for a shared copy (RD_S):
 
-=========================  ===========================  =====================================================
+=========================  ===========================  ================================================================
 case                       written                      messages
-=========================  ===========================  =====================================================
+=========================  ===========================  ================================================================
 hit S or M                 vector + r                   GNT_S and RD_CORE from the pass
 hit E, owner r             M, vector r                  GNT_S and RD_CORE from the pass
-hit E, owner o             M, vector o + r              entry: DOWNGRADE to o, after its ack GNT_S and RD_CORE
+hit E, owner o             M, vector o + r              DOWNGRADE to o from the pass, entry: after its ack GNT_S and RD_CORE
 miss                       S, vector r, in the victim   entry: fill (see below), then GNT_S
-=========================  ===========================  =====================================================
+=========================  ===========================  ================================================================
 
 Read for ownership (RD_X), and upgrade (UPG) from a core that is not in the vector:
 
-=========================  ===========================  =====================================================
+=========================  ===========================  ===================================================================
 case                       written                      messages
-=========================  ===========================  =====================================================
+=========================  ===========================  ===================================================================
 hit, no other holder       E, vector r                  GNT_M and RD_CORE from the pass
-hit, other holders         E, vector r                  entry: INV to the others, after every ack GNT_M and RD_CORE
+hit, other holders         E, vector r                  INV to the others from the pass, entry: after every ack GNT_M and RD_CORE
 miss                       E, vector r, in the victim   entry: fill, then GNT_M
-=========================  ===========================  =====================================================
+=========================  ===========================  ===================================================================
 
 An upgrade from a core that is in the vector is answered like RD_X, with GNT_UPG and no ``RD_CORE``.
 
@@ -331,14 +331,19 @@ A request waits when
 * it needs a tracker entry and none is free, or
 * it needs room for a memory request or an invalidate and the egress has none.
 
-A pass that needs the memory link (a miss) has room while at most two requests wait in the slice's memory queue of 8 places, and a pass that sends an invalidate has room while no invalidate waits.
+A pass that needs the memory link (a miss) has room while at most two requests wait in the slice's memory queue of 8 places, and a pass that sends an invalidate (a back-invalidation, or the INV or DOWNGRADE of the entry that a hit allocates) has room while no invalidate waits.
 So with the memory side withholding its credits, misses of one bank that come one at a time proceed until three READs wait in the slice, and the next miss waits.
-Each credit then returned sends one READ and lets one more waiting miss proceed.
+Each credit then returned sends one READ, and waiting misses proceed while their lookup finds at most two requests waiting.
+A lookup does not see the READ of its bank's pass one cycle ahead, nor the memory requests that the other bank and the tracker add in these cycles, so two misses of a bank can proceed on one credit and none on the next.
+For example, of 7 misses of bank 0 sent while the credits are withheld, 3 proceed and 4 wait, and the first credit returned lets 2 more proceed.
 
 A waiting request moves to the park store (16 entries) and returns its ingress credit.
 While the park store is full it stays in the ingress buffer.
 It becomes eligible again as soon as its cause has gone and is looked up again with no limit on the number of tries.
 A request that waits on an entry is eligible once that entry is invalid or holds another line and victim line, so an entry that retires and is allocated again in the next cycle does not hold it.
+
+Among the eligible requests of a bank, the holder of the bank's reservation (see Locked sets) goes first, then the oldest by arrival, whether it waits in the park store or in the ingress buffer or has never waited.
+A waiting request is therefore overtaken in its bank only by older requests, by the holder, and, once each time it becomes eligible, by a new request of another set that goes straight from the pin register to an idle bank.
 
 Locked sets
 ~~~~~~~~~~~
@@ -349,7 +354,9 @@ Each bank has one reservation, and the miss holds it until its pass proceeds.
 * While the set is reserved, no other request to it takes a tracker entry or a way. Requests that need no entry (a plain hit, WB, EVC) are not held.
 * While the holder waits for a tracker entry or egress room, no other request that needs an entry proceeds in either bank, except a pass that was already in L when that wait began, and a single free entry is offered to the holder's bank.
 * The holder is looked up again, with a free way, within 8 cycles after the first of the entries that locked its set retires, plus one cycle for each cycle in which its bank cannot start a pass for want of response or data-bank room or its bank's R stage holds a pass.
-* A request held by a reservation is eligible again once the reservation is free or has passed to another holder. Such requests and the holder are taken before new requests of their bank, and a miss does not take a free reservation while an older request of its bank is held by that bank's reservation, so a released reservation goes to the oldest request held behind it.
+* Seen at the ports, the holder's READ leaves on ``mem_req_`` within 12 cycles after the answer on ``rsp_`` of the first locking entry to retire (or its WB_DONE on ``mem_cpl_``, if that comes later). The 12 cycles include two holds in R, and the bound grows by every further cycle that the previous bullet adds and every cycle in which the holder waits for a tracker entry or egress room. In the testbench's locked-set cases the READ leaves 9 to 10 cycles after the answer.
+* When a lock of the reserved set retires and frees the only free entry, a request that waits for any free entry can take it before the holder is looked up again. The holder then waits for the next free entry as above.
+* A request held by a reservation is eligible again once the reservation is free or has passed to another holder, and then takes its turn by age. A miss does not take a free reservation while an older request of its bank is held by that bank's reservation, so a released reservation goes to the oldest request held behind it.
 
 So the locks of a reserved set drain, because their entries wait only for acks, completions and egress credits, and none of these waits on a request that has not passed.
 A core reset clears both reservations.
@@ -363,8 +370,9 @@ Order
 * Messages of one tracker entry leave in the order of its steps. Otherwise the order between messages of different entries and passes is free, with the exceptions that follow.
 * The tracker takes its entries' memory WRITEs in turn by entry number: after the WRITE of entry p, the next WRITE taken is that of the lowest-numbered waiting entry above p, wrapping round to entry 0. So after an entry's ``RD_MEM`` has been sent, at most ``TRK_ENTRIES`` + 7 other WRITEs leave before its own. Its responses and data-bank commands are taken in turn in the same way.
 * Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
-* An answer of a tracker entry leaves only after every data-bank command of the entry has been sent, and a WB_ACK only after its pass's ``WR_CORE``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
-* A response is never overtaken by a later response to the same core for the same line.
+* An answer of a tracker entry leaves ``rsp_`` no earlier than the cycle after the last data-bank command of the entry leaves ``dbk_cmd_``. A WB_ACK leaves ``rsp_`` no earlier than the cycle in which its pass's ``WR_CORE`` leaves ``dbk_cmd_``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
+* A response sent from a pass (the grant of a plain hit, or a WB_ACK) that can leave goes before the answers of tracker entries, and an entry answer leaves at the latest once pass responses have gone ahead of it in 15 cycles in which it could have left. So a pass response can reach ``rsp_`` before an older entry answer (one that waits for its ``FILL``, for instance), and a hit's grant does not wait behind a fill's. Entry answers leave in the order in which the tracker took them.
+* A response is never overtaken by a later response to the same core for the same line, because a core has at most one request outstanding for a line and an entry locks its line until its answer has left.
 * The response and invalidate links keep no order between them, even for one core and one line. An invalidate can leave before the grant of an earlier pass to the same core, for instance when a hit's grant waits for a response credit and a later miss in the set casts the line out. The core obligations below make this safe.
 * An ack or completion is taken whenever it arrives. When it retires an entry in the cycle in which a matching request is looked up, the request either waits and wakes at once or proceeds: both are allowed.
 * Acks and completions never wait behind requests.
@@ -387,16 +395,17 @@ The cores, through the mesh stop, keep these rules, which the protocol relies on
 Errors
 ------
 
-==============================  ==============  ===================================================
+==============================  ==============  ======================================================================
 event                           ``ERR_INFO``    action
-==============================  ==============  ===================================================
-tag word parity error           type 1          counted once a pass; the pass proceeds as read
+==============================  ==============  ======================================================================
+tag word parity error           type 1          counted once a lookup, waiting ones too, and a pass proceeds as read
 ack for no entry or core        type 2          dropped, counted
 completion no entry waits for   type 3          dropped, counted
 reserved request opcode         type 4          dropped, counted, credit returned
-==============================  ==============  ===================================================
+==============================  ==============  ======================================================================
 
-Parity is checked on all 16 way words of every pass while ``CTRL.PARITY_EN`` is set.
+Parity is checked on all 16 way words of every lookup while ``CTRL.PARITY_EN`` is set.
+A lookup whose request then waits is checked, counted and logged like a pass.
 A write regenerates the parity of every way in the written word.
 An ack is stray when its entry is not valid or its core is not in the entry's mask of cores still to ack, and a completion is stray when its entry is not valid or does not wait for that kind of completion.
 
@@ -414,11 +423,11 @@ offset   name              access  fields
 0x000    ``ID``            RO      0x4449_5201
 0x004    ``CONFIG``        RO      [7:0] ``TRK_ENTRIES``, [15:8] ingress entries (16), [23:16] park entries (16), [31:24] ways (16)
 0x008    ``CTRL``          RW      [0] ``PARITY_EN`` (reset 1)
-0x00C    ``STATUS``        RO      [0] ``READY`` (walk done), [1] tracker full, [2] park store full, [13:8] tracker entries in use, [20:16] park entries in use
+0x00C    ``STATUS``        RO      [0] ``READY`` (walk done), [1] tracker full, [2] park store full, [13:8] tracker entries in use (one cycle older than [1]), [20:16] park entries in use
 0x010    ``ERR_INFO``      RO      [0] valid, [3:1] type, [31:8] detail of the first error since the last clear
 0x014    ``ERR_CLEAR``     W1P     [0] clears ``ERR_INFO``
 0x018    ``INJECT``        RW      [0] ``ARM`` (reads 1 until the injection has happened), [4:1] way
-0x01C    ``IRQ_STATUS``    W1C     [0] an error was logged
+0x01C    ``IRQ_STATUS``    W1C     [0] an error occurred
 0x020    ``IRQ_ENABLE``    RW      [0] enables ``csr_irq`` for ``IRQ_STATUS[0]`` (reset 0)
 0x024    ``CNT_CLEAR``     W1P     [0] clears every counter
 0x040    ``CNT_REQ``       RO      passes that completed (every request once, reserved opcodes included)
@@ -428,7 +437,7 @@ offset   name              access  fields
 0x050    ``CNT_WRBACK``    RO      memory writebacks sent
 0x054    ``CNT_STRAYACK``  RO      stray acks
 0x058    ``CNT_STRAYCPL``  RO      stray completions
-0x05C    ``CNT_PARITY``    RO      passes with a parity error
+0x05C    ``CNT_PARITY``    RO      lookups with a parity error
 0x060    ``CNT_BADOP``     RO      reserved opcodes
 =======  ================  ======  ===================================================================
 
@@ -445,12 +454,15 @@ type   detail
 
 When several errors occur in one cycle, the lowest type is logged, and bank 0 before bank 1.
 A new error in the cycle of an ``ERR_CLEAR`` is logged.
-``IRQ_STATUS[0]`` sets with every logged error and clears when written with 1.
+``IRQ_STATUS[0]`` sets with every error, also while ``ERR_INFO`` holds an earlier one, and clears when written with 1.
+An error that occurs while ``rst_ctrl_n`` is asserted does not set ``IRQ_STATUS[0]`` after the release, but ``ERR_INFO`` and the counters keep it.
 ``csr_irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``.
 Counters are 32 bits and wrap, and a clear in the cycle of an event wins.
 
-Writing ``INJECT`` with ``ARM`` set makes the next pass, in either bank, whose lookup follows the write see the parity bit of the given way inverted, as the parity check reads it.
-Exactly one pass is corrupted, and the stored words are not changed.
+Writing ``INJECT`` with ``ARM`` set makes the next lookup that follows the write, in either bank and also one whose request then waits, see the parity bit of the given way inverted, as the parity check reads it.
+Exactly one lookup is corrupted, and the stored words are not changed.
+``ARM`` is a control field and is cleared only by ``rst_ctrl_n``, by a write of ``ARM`` = 0 and by the injection.
+A write of ``ARM`` while only the core domain is in reset is taken (OKAY) and ``ARM`` reads 1, and the first lookup after the core domain's walk takes the injection.
 
 W1P bits act once, in the core cycle that ``csr_phase`` marks after the write.
 The core domain sees a RW field as a level.
@@ -458,14 +470,16 @@ The core domain sees a RW field as a level.
 Bus behaviour:
 
 * Write address and write data are taken together, in the cycle in which both are valid and no write response is pending.
-* A write to an RW register honours the byte strobes. A write to an RO register has no effect.
-* The response is OKAY for a mapped address and SLVERR for any other, and reads of other addresses return zero.
+* A write to an RW, W1C or W1P register honours the byte strobes. Every writable bit is in byte 0, so a write without the strobe of byte 0 has no effect. A write to an RO register has no effect.
+* The response is OKAY for a mapped address and SLVERR for any other, including a byte address with bits [1:0] not zero, and reads of other addresses return zero.
 * A read accepted in the cycle of a write to the same register returns the value before the write.
 * While the control domain is in reset every ready and valid output is low.
 * While only the core domain is in reset the bus works, and core-domain registers read their reset values.
 
 Resets
 ------
+
+Each reset must be held low for at least three cycles of ``clk``.
 
 ``rst_core_n`` resets the core domain: ingress buffer, park store, banks, tracker, egress queues, credit counts, counters and error capture.
 After it, each bank walks its 256 rows and writes every way word, core-valid word and LRU word to zero, then ``STATUS.READY`` rises and the slice returns its initial credits.
