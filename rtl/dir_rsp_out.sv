@@ -48,7 +48,9 @@ module dir_rsp_out
   // HELD WB_ACKS
   // A WB_ACK whose WR_CORE is still queued waits apart, so that later responses of its bank do not
   // wait for the data-bank link. It may load the pins in the cycle in which its WR_CORE loads the
-  // data-bank pins.
+  // data-bank pins. It goes apart only from an empty bank queue, so that every response that it
+  // holds back by its set is younger.
+  logic [1:0]                bank_empty;
   logic [1:0]                pass_hold;
   logic [1:0]                wback_push;
   logic [1:0][STAMPED_W-1:0] stamped;
@@ -63,7 +65,7 @@ module dir_rsp_out
   assign stamped[1] = {in_stamp[1], in_data[1]};
   assign pass_hold[0] = in_hold[0] & (dbk_sent_next != in_mark[0]);
   assign pass_hold[1] = in_hold[1] & (dbk_sent_next != in_mark[1]);
-  assign wback_push = (wback_count <= 3'(WBACK_DEPTH - 2)) ? (in_valid[1:0] & pass_hold) : 2'b00;
+  assign wback_push = (wback_count <= 3'(WBACK_DEPTH - 2)) ? (in_valid[1:0] & pass_hold & bank_empty) : 2'b00;
 
   dir_msg_fifo #(
     .WIDTH (STAMPED_W),
@@ -116,6 +118,7 @@ module dir_rsp_out
 
     assign bank_in = in_valid[bank] & ~wback_push[bank];
     assign empty = count == 4'd0;
+    assign bank_empty[bank] = empty;
     assign bank_ready[bank] = head_ready | (empty & bank_in & ~pass_hold[bank]);
     assign bank_next[bank] = empty ? stamped[bank] : head;
 
@@ -191,7 +194,8 @@ module dir_rsp_out
   // goes, so that a hit held in R is not passed by a younger hit of the other bank. A WB_ACK released
   // too late to answer in 7 cycles, having waited for the data-bank link, goes after the responses of
   // passes, and an entry answer after both. Each of these goes at the latest once passed over in
-  // LATE_WAIT cycles in which it could have left, which bounds its wait.
+  // LATE_WAIT cycles in which it could have left, which bounds its wait. An entry answer also waits
+  // while its bank's queue holds a response, which may be an older one to its line.
   logic [4:0] credits;
   logic       can_send;
   logic [3:0] stamp_0;
@@ -232,7 +236,7 @@ module dir_rsp_out
   assign bank_1_first = bank_clear[1] & ~wback_first & ~bank_0_first;
 
   assign can_send = credits != 5'd0;
-  assign answer_any = (answer_ready | answer_bypass_ready) &
+  assign answer_any = (answer_ready | answer_bypass_ready) & bank_empty[answer_next[0]] &
                       ~wback_set(answer_next[8:0], wback_occupied, wback_stored);
   assign answer_turn = answer_any & (~(bank_any | wback_ready) | (answer_wait == 4'(LATE_WAIT)));
   assign wback_turn = wback_ready & ~answer_turn & (wback_first | ~bank_any | (wback_wait == 4'(LATE_WAIT)));
@@ -250,13 +254,13 @@ module dir_rsp_out
       if (answer_send) begin
         answer_wait <= 4'd0;
       end
-      else if (answer_any & can_send) begin
+      else if (answer_any & can_send & (answer_wait != 4'(LATE_WAIT))) begin
         answer_wait <= answer_wait + 4'd1;
       end
       if (wback_send) begin
         wback_wait <= 4'd0;
       end
-      else if (wback_ready & can_send) begin
+      else if (wback_ready & can_send & (wback_wait != 4'(LATE_WAIT))) begin
         wback_wait <= wback_wait + 4'd1;
       end
     end
