@@ -312,4 +312,152 @@ Three of four planted faults in the gate enables were caught by these runs; the 
      - note
      - sign-off ``power`` on the sustained workload
 
-The review also asked for two bench cases, a core reset with messages in the pin registers and a stray ack in an entry's allocation cycle; the testbench is locked for this release, so they are not added, and G2 and G3 rest on the review's runs and on ``test=core_reset``.
+The review also asked for two bench cases, a core reset with messages in the pin registers and a stray ack in an entry's allocation cycle. They are not added, and G2 and G3 rest on the review's runs and on ``test=core_reset``.
+
+Review of the release 1.2 repairs
+---------------------------------
+
+Release 1.2 changes the RTL after the freeze to repair four defects: the arbiter's ranking of waiting requests, the order of responses on the response link, the cycle in which a WB_ACK may follow its ``WR_CORE``, and the reset of ``INJECT.ARM``.
+The requirements, the plan, the interface specification and the change were given to a reviewer who had not written it, twice: first on a version with one queue for all pass responses, then on the final response link.
+The first review ran the bench's directed runs and random runs (seeds 1 to 300 at 24 entries and 1 to 150 at 40 entries, about 1.9 million cycles at 24 entries, on release 1.1 and on the repaired RTL), and drove the response link alone with random traffic against a model of the intended behaviour (40 seeds, 1.76 million cycles), where a planted mutant that released entry answers on the data-bank count of the current cycle was caught.
+Its first finding, that a WB_ACK held for its ``WR_CORE`` blocked the later responses of both banks, led to the final response link, with a queue per bank, a queue for held WB_ACKs and the oldest pass response first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - R1
+     - hit latency under load with one pass-response queue
+     - A WB_ACK waiting for its ``WR_CORE`` behind fills on the data-bank link held every later pass response of both banks, and hits took 8 to 10 cycles at 80% of a request per clock.
+     - fault, fixed
+     - the final response link; ``test=latency``
+   * - R2
+     - queue overflow
+     - The room checks hold every queue at or below its depth: a bank starts a pass only while its queue and its passes past A leave one place, and the tracker chooses an answer only while its queue has a place after the answer entering.
+     - holds
+     - the review's unit runs (first version), the bench
+   * - R3
+     - push and pop in one cycle, bypass from an empty queue, credits withheld, an answer passed over 15 times
+     - No difference from the model on the pins.
+     - holds
+     - the review's unit runs (first version)
+   * - R4
+     - a release mark passed before its message arrives
+     - A pass response is pushed in the cycle its ``WR_CORE`` enters the data-bank queue, so the data-bank count including the command loading the pins now cannot pass its mark. Entry answers keep the registered count, because the tracker sets their hold a cycle ahead.
+     - holds
+     - argument, and the planted mutant in the unit runs
+   * - R5
+     - WB_ACK in the cycle of its ``WR_CORE``
+     - Safe only if the data bank takes the line from the writeback buffer before the core can free the buffer on the WB_ACK.
+     - note
+     - integration notes, section Pins
+   * - R6
+     - order of responses to one core and line
+     - A valid entry holds every request to its line until its answer has left, each queue keeps its order, and a core has one request outstanding per line.
+     - holds
+     - the bench's order checks in every run
+   * - R7
+     - tracker retirement on the answer count
+     - The answer count reaches an answer's mark only once that answer is at the pins, and always reaches it.
+     - holds
+     - the review's unit runs
+   * - R8
+     - the park-place choice by pool index
+     - Eligibility does not read the park bit, so where a request waits changes only when its credit returns.
+     - holds
+     - ``waiting_request_order``
+   * - R9
+     - the direct path from the pin register
+     - A new request of another set can go ahead of a pool request woken in that cycle, once per wake.
+     - note, specification corrected
+     - interface, section Waiting requests
+   * - R10
+     - the set-reservation rules (F21 to F25)
+     - The holder still goes first and the refusal rule is unchanged; held requests now rank by age, which already puts them ahead of younger new requests.
+     - holds
+     - ``test=same_set``, ``test=limits``, ``test=core_reset`` at 24 and 40 entries
+   * - R11
+     - control fields and a core reset
+     - ``ARM`` survives a core reset; ``PARITY_EN``, ``IRQ_ENABLE``, the injection way and ``IRQ_STATUS`` reset only with the control reset, and the error log and counters are core-domain state, as specified.
+     - holds
+     - ``reset_keeps_inject``
+   * - R12
+     - an armed injection in the first cycle of a core reset
+     - A pass still in W in that cycle can take the injection, which the reset then leaves unlogged and uncounted.
+     - note, not repaired in release 1.2
+     - argument only
+   * - R13
+     - a new arm written in the cycle of an injection
+     - The local taken flag stays set, so ``ARM`` reads 1 and nothing is injected until ``ARM`` is written 0 or a reset comes. The fault is older than release 1.2.
+     - fault, not repaired in release 1.2
+     - argument only
+   * - R14
+     - the bench's LRU-tree check in random traffic
+     - It fails on random seed 99 with the repaired RTL and on seed 129 with release 1.1, outside the bench's three random seeds. Whether the bench's model or the RTL is wrong was not found.
+     - note, open
+     - random runs of the review
+   * - R15 to R17
+     - build file list, timing and cell count, other class rankings
+     - The new module is in the file list; the new enables lie on paths the clock-gate review already named (G8); the tracker's turn-taking and its one-cycle-late retirement affect no target.
+     - note
+     - sign-off ``slack``, ``goals``
+
+The second review, of the final response link, ran the bench's random runs (seeds 1 to 100 at 24 and at 40 entries) and a property check of the response link with its data-bank queue, driven by abstract banks and tracker (210 seeds of 20,000 cycles), which checks per-line order, a WB_ACK against its ``WR_CORE``, an entry answer against its last command, the queue bounds, the 15-cycle bound and delivery of every message.
+Its three faults were repaired before the release run, and random seed 40 at 24 entries, which showed S1, passes since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - S1
+     - a WB_ACK in its own queue and an older response to its line in the bank queue
+     - The set hold kept the older response (an EVC's WB_ACK) behind the younger WB_ACK, which then answered first. A held WB_ACK now enters its own queue only from an empty bank queue.
+     - fault, fixed
+     - ``test=random`` seed 40 (24 entries) and seed 2 (40 entries) failed the per-line order check; seed 40 passes since
+   * - S2
+     - an entry answer forced past an older response to its line
+     - After 15 cycles an answer could leave while an EVC's WB_ACK to its line still waited in a bank queue. An answer now waits while its bank's queue holds a response.
+     - fault, fixed
+     - the review's directed property run
+   * - S3
+     - the bound on a late WB_ACK's wait
+     - When both counters reached 15 the answer went and the WB_ACK's counter wrapped, so the WB_ACK could wait longer. Both counters now stop at 15.
+     - fault, fixed
+     - argument, and the review's property runs
+   * - S4 to S7
+     - overflow of the bank, WB_ACK and answer queues, two held WB_ACKs in one cycle, the same-cycle release
+     - Every queue stays within its depth; a release count never passes its mark.
+     - holds
+     - argument and the review's property runs
+   * - S8
+     - a deadlock through the set hold
+     - None: a WB_ACK waits only for its ``WR_CORE``, and the data-bank queue always drains. Stamp wrap after long-withheld credits changes only the order among banks.
+     - holds
+     - argument, ``test=limits``
+   * - S9, S10
+     - the queue's occupied mask, reset
+     - Correct for depths 4 and 8; every queue, count, credit and the pass clock clear with the core reset.
+     - holds
+     - ``test=core_reset``, ``test=ctrl_reset``
+   * - S11, S12
+     - 40 entries, latency and throughput
+     - Nothing in the response link depends on the tracker size; the latency run gives 7 and the workload 994 requests per 1000 cycles.
+     - holds
+     - the bench
+   * - S15
+     - the bench's LRU-tree check in random traffic
+     - Random seed 92 at 24 entries fails it, as R14.
+     - note, open
+     - random runs of the review
+
+The bench's latency run, repeated on 40 seeds of its loaded traffic after the repairs, stays within 7 cycles on 36 of them. On the other four a WB at 80% of a request per clock is answered in 8 to 10 cycles: its WB_ACK was released in time, but it waited in the WB_ACK queue behind one that the data-bank link had made late, and so went after the pass responses too. This is open.

@@ -138,13 +138,15 @@ L checks room for a memory request or an invalidate, and a pass without that roo
 W therefore never stalls, and hits are still answered while the memory side is full.
 
 The response link has four queues in front of its pin register: one of 8 for the responses of each bank's passes, one of 4 for WB_ACKs that wait for their ``WR_CORE``, and one of 8 for the answers of tracker entries.
-A pass response carries the cycle in which its pass started in A, modulo 16, and among the pass responses and WB_ACKs that can leave the oldest goes first.
-So a hit that was held in R behind writing passes is not passed by a younger hit of the other bank, and the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
-An entry answer leaves when no pass response can, or once pass responses have gone ahead of it in 15 cycles in which it could have left, which bounds the time until its entry retires.
-A bank starts a pass in A only while its queue has room for its passes already past A and one more, and the tracker chooses an answer only while the answer queue has room for it.
+A pass response carries the cycle in which its pass started in A, modulo 16, and of the two banks' responses the older goes first, so a hit that was held in R behind writing passes is not passed by a younger hit of the other bank.
 A WB_ACK waits until its ``WR_CORE`` loads the data-bank pins and can load the response pins in the same cycle.
-It waits in its own queue, so the later responses of its bank do not wait for the data-bank link, and only while that queue is full does it wait in its bank's queue.
-An entry answer waits until the last data-bank command of its entry is at the pins.
+It waits in its own queue when its bank's queue is empty and that queue has room, so the later responses of its bank do not wait for the data-bank link; otherwise it waits in its bank's queue.
+Once released it competes by age with the banks' responses, unless its pass started six or more cycles before, which means the data-bank link has already made it late; it then goes after them.
+A response to the set of a WB_ACK in its queue waits behind it, and since that WB_ACK entered from an empty bank queue, every such response is younger, so requests to one line are answered in arrival order.
+An entry answer waits until the last data-bank command of its entry is at the pins, and while its bank's queue holds a response, which may be an older one to its line.
+It leaves when no pass response can, after the WB_ACKs; a late WB_ACK or an entry answer that has been passed over in 15 cycles in which it could have left goes first, which bounds the time until its entry retires.
+So the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
+A bank starts a pass in A only while its queue has room for its passes already past A and one more, and the tracker chooses an answer only while the answer queue has room for it.
 
 Tracker entries and the last egress slots are decided in L but taken in W, so the checks count every write that can still come.
 
