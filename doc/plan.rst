@@ -604,6 +604,9 @@ Pin to pin, a hit passes the input register, A, R, L, W and the output register.
 The request is captured in the cycle it arrives, and the response leaves in the fifth cycle after, so an unloaded hit takes 5 cycles.
 Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
 The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers and the oldest of them goes first.
+The bench's latency run gives 7 cycles as its figure, reached behind two writing passes and among loaded traffic: 5 unloaded, 7 for 10 hits behind two writing passes of one bank, 7 for 527 hits while misses of other sets complete at 50% of a request per clock and for 809 hits at 80%, and 7 for 31 hits while eight fills return.
+At 80% it leaves out 5 WBs whose ``WR_CORE`` waited for the data-bank link past the limit, which no WB_ACK can meet.
+On 4 of 40 further seeds of that traffic a WB is answered in 8 to 10 cycles, because its WB_ACK waited behind one that the data-bank link had made late (design review, after S15).
 
 Throughput
 ~~~~~~~~~~
