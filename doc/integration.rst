@@ -241,9 +241,8 @@ It times the revision with the mesh-stop budgets of 560 ps in and 580 ps out fro
 It keeps the macros and their places, every other pin, every clock buffer and clock gate with its master and place, every flip-flop on its clock leaf, and every other cell's place.
 ``make check-eco-layout`` and ``make check-eco-tree`` check the pin order and the clock tree against the base, cell for cell.
 
-In the release 1.1 run (commit 37863de, ``runs/release_1_1.rst``) the script moved the 25 pins, added 6 buffers where its repair found a slew above nine tenths of the limit (the margin that it keeps) on its extraction (one on the output ``dbk_cmd_data[18]``, five on nets inside the block), moved and removed no cell, resized 34 cells in place, and left the clock tree (1,131 cells, 187 of them clock gates, and 13,385 sinks) as it was.
-Its sign-off on that layout ended in SIGNOFF PASS in ``make signoff`` and in its release run: setup +24.8 ps at SS and hold +3.0 ps at FF, the mesh-stop budgets of 560 ps in and 580 ps out met, IR drop 2.13% on VDD and 2.00% on VSS, 107.3 mW (14.32 mW of it in the standard cells), and every own check of the revision passing.
-On the flow's timing of the revision at SS, setup slack is +272.4 ps on the mesh inputs under the 560 ps budget, +274.4 ps on the mesh outputs under the 580 ps budget and +132.5 ps on the data-bank outputs.
+In the release 1.2 run (commit 0f9fde1, ``runs/release_1_2.rst``) the script moved the 25 pins, added 5 buffers where its repair found a slew above nine tenths of the limit on its extraction, moved and removed no cell, resized 21 cells in place, and left the clock tree (1,170 cells, 183 of them clock gates, and 13,334 sinks) as it was.
+Its sign-off on that layout, against the limits that give the mesh-stop links 560 ps in and 580 ps out, ended in SIGNOFF PASS in ``make signoff`` and in its release run: setup +55.9 ps at SS and hold +8.2 ps at FF, IR drop 2.10% on VDD and 2.04% on VSS, 107.3 mW (14.34 mW of it in the standard cells), 71,971 placed standard cells, and every own check of the revision passing.
 
 What the release run does not cover
 -----------------------------------

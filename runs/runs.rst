@@ -45,4 +45,11 @@ release 1.1, flow from empty         final   +9.5      0         +5.0       0   
 same layout, release 1.1 (sign-off)  final   +24.8     0         +3.1       0          0    34,898      ``release_1_1.rst``
 ECO revision, flow, release 1.1      final   +9.5      0         +5.0       0          0    34,898      ``release_1_1.rst``
 ECO revision, release 1.1 sign-off   final   +24.8     0         +3.0       0          0    34,898      ``release_1_1.rst``
+one pass-response queue              route   -         -         -          0          211  n/r         ``release_1_2.rst``
+per-bank queues, stamps              route   -         -         -          0          86   n/r         ``release_1_2.rst``
+the same, keep-out ring              final   +0.7      0         +7.4       0          0    n/r         ``release_1_2.rst``
+ring, LRU junctions 20%              final   +29.3     0         +9.6       0          0    n/r         ``release_1_2.rst``
+final RTL, ring, junctions 20%       final   +11.3     0         +7.7       0          0    n/r         ``release_1_2.rst``
+release 1.2, flow from empty         final   +43.1     0         +8.3       0          0    34,489      ``release_1_2.rst``
+same layout, release 1.2 (sign-off)  final   +55.9     0         +8.2       0          0    34,489      ``release_1_2.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
