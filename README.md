@@ -19,7 +19,7 @@ Release 1.2 repairs four defects of release 1.1 in the RTL, each at its cause an
 * A core reset cleared `INJECT.ARM`, a control field. It is now cleared by the control reset only (`reset_keeps_inject`).
 * The hand-off abstract closed the monitor keep-out on every layer. It now leaves it open on M1 to M7, as the layout does, and the hand-off check fails an abstract that closes it.
 
-The ECO revision is signed off against the locked limits that give the mesh-stop links 560 ps in and 580 ps out, and the latency run's figure now also times hits of every kind among misses of other sets at 50% and 80% of a request per clock and while fills return. The testbench is no longer locked. The RTL changes have their rows in the plan's RTL-freeze table and two reviews in `doc/design_review.rst` (R1 to R17, S1 to S15); the layout needed a ring of sparse placement round the keep-out to route (`runs/release_1_2.rst`).
+The ECO revision is signed off against the locked limits that give the mesh-stop links 560 ps in and 580 ps out, and the latency run's figure now also times hits of every kind among misses of other sets at 50% and 80% of a request per clock and while fills return. The RTL changes have their rows in the plan's RTL-freeze table and two reviews in `doc/design_review.rst` (R1 to R17, S1 to S15); the layout needed a ring of sparse placement round the keep-out to route (`runs/release_1_2.rst`).
 
 It is signed off for both revisions. Its release run was made on commit 0f9fde1 in a new work tree with an empty build folder (`runs/release_1_2.rst`, figures in `runs/signoff.csv`); the commits after it change only documents and records:
 
