@@ -39,7 +39,10 @@ set_keep_hierarchy -all -across
 read_rtl -top $top -unit_per_file {*}$params {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The cells hang on the order in which the gates are met, and a small change of the RTL moved the
+# count by up to 1,000 cells. Eight builds from other orders, of which the best by the estimate stands,
+# cost a minute and a half.
+synthesize -effort $::env(SYNTH_EFFORT) -tries 8
 
 # RESULTS
 report_results > $out/results.txt
