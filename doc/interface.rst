@@ -343,7 +343,8 @@ It becomes eligible again as soon as its cause has gone and is looked up again w
 A request that waits on an entry is eligible once that entry is invalid or holds another line and victim line, so an entry that retires and is allocated again in the next cycle does not hold it.
 
 Among the eligible requests of a bank, the holder of the bank's reservation (see Locked sets) goes first, then the oldest by arrival, whether it waits in the park store or in the ingress buffer or has never waited.
-A waiting request is therefore overtaken in its bank only by older requests, by the holder, and, once each time it becomes eligible, by a new request of another set that goes straight from the pin register to an idle bank.
+A new request of a set with no request in the slice whose bank is busy goes to its bank's staging register at once, unless an older request is staged in that cycle, and enters its bank as soon as the bank is free.
+A waiting request is therefore overtaken in its bank only by older requests, by the holder, and, once each time it becomes eligible, by a new request of another set, which either goes straight from the pin register to an idle bank while the waiting request is staged or was staged in the cycle before the waiting request became eligible.
 
 Locked sets
 ~~~~~~~~~~~
@@ -371,6 +372,7 @@ Order
 * The tracker takes its entries' memory WRITEs in turn by entry number: after the WRITE of entry p, the next WRITE taken is that of the lowest-numbered waiting entry above p, wrapping round to entry 0. So after an entry's ``RD_MEM`` has been sent, at most ``TRK_ENTRIES`` + 7 other WRITEs leave before its own. Its responses and data-bank commands are taken in turn in the same way.
 * Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
 * An answer of a tracker entry leaves ``rsp_`` no earlier than the cycle after the last data-bank command of the entry leaves ``dbk_cmd_``. A WB_ACK leaves ``rsp_`` no earlier than the cycle in which its pass's ``WR_CORE`` leaves ``dbk_cmd_``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
+* A response of a later pass does not wait for a WB_ACK that waits for its ``WR_CORE``, unless it is to the same set. The exception is a fifth such WB_ACK while four wait: it waits among the responses of its bank, which then leave after it.
 * A response sent from a pass (the grant of a plain hit, or a WB_ACK) that can leave goes before the answers of tracker entries. An entry answer waits while a response of a pass of its bank is still queued, and otherwise leaves at the latest once pass responses have gone ahead of it in 15 cycles in which it could have left. So a pass response can reach ``rsp_`` before an older entry answer (one that waits for its ``FILL``, for instance), and a hit's grant does not wait behind a fill's. Entry answers leave in the order in which the tracker took them.
 * A response is never overtaken by a later response to the same core for the same line, because a core has at most one request outstanding for a line and an entry locks its line until its answer has left.
 * The response and invalidate links keep no order between them, even for one core and one line. An invalidate can leave before the grant of an earlier pass to the same core, for instance when a hit's grant waits for a response credit and a later miss in the set casts the line out. The core obligations below make this safe.
@@ -461,6 +463,7 @@ Counters are 32 bits and wrap, and a clear in the cycle of an event wins.
 
 Writing ``INJECT`` with ``ARM`` set makes the next lookup that follows the write, in either bank and also one whose request then waits, see the parity bit of the given way inverted, as the parity check reads it.
 Exactly one lookup is corrupted, and the stored words are not changed.
+A write of ``ARM`` that acts in the cycle in which a lookup takes the previous injection arms again, and the next lookup takes the new one.
 ``ARM`` is a control field and is cleared only by ``rst_ctrl_n``, by a write of ``ARM`` = 0 and by the injection.
 A write of ``ARM`` while only the core domain is in reset is taken (OKAY) and ``ARM`` reads 1, and the first lookup after the core domain's walk takes the injection.
 

@@ -105,6 +105,7 @@ Each bank has four stages of one cycle each.
 A (arbitrate)
   The arbiter loads the bank's pass register.
   When the ingress buffer is empty it takes the request straight from the input register.
+  A new request whose bank is busy goes from the input register to the bank's staging register at once, unless an older request is staged in that cycle, so it enters A as soon as the bank is free.
 
 R (read)
   The pass register drives the row address of the bank's eight 256x128 macros, and the LRU word is read in the same cycle.
@@ -138,11 +139,14 @@ L checks room for a memory request or an invalidate, and a pass without that roo
 W therefore never stalls, and hits are still answered while the memory side is full.
 
 The response link has four queues in front of its pin register: one of 8 for the responses of each bank's passes, one of 4 for WB_ACKs that wait for their ``WR_CORE``, and one of 8 for the answers of tracker entries.
-A pass response carries the cycle in which its pass started in A, modulo 16, and of the two banks' responses the older goes first, so a hit that was held in R behind writing passes is not passed by a younger hit of the other bank.
+A pass response carries the cycle in which its request reached the input register, modulo 16, and of the two banks' responses the older goes first, so a hit that waited in the staging register or was held in R behind writing passes is not passed by a younger hit of the other bank.
 A WB_ACK waits until its ``WR_CORE`` loads the data-bank pins and can load the response pins in the same cycle.
-It waits in its own queue when its bank's queue is empty and that queue has room, so the later responses of its bank do not wait for the data-bank link; otherwise it waits in its bank's queue.
-Once released it competes by age with the banks' responses, unless its pass started six or more cycles before, which means the data-bank link has already made it late; it then goes after them.
-A response to the set of a WB_ACK in its queue waits behind it, and since that WB_ACK entered from an empty bank queue, every such response is younger, so requests to one line are answered in arrival order.
+It waits in its own queue while that queue has room, so the later responses of its bank do not wait for the data-bank link.
+Each entry of that queue counts the responses of its bank that were queued ahead of it, and leaves only once they have gone.
+Once released it competes by age with the banks' responses, unless its request reached the input register six or more cycles before, which means it can no longer be answered within 7 cycles.
+Such a late WB_ACK moves to a register of its own and goes after the pass responses, so the WB_ACKs behind it in the queue keep their time.
+A bank response or WB_ACK to the set of a WB_ACK in the queue or the register waits behind it once the older responses of that bank have gone, when every such response is younger, so requests to one line are answered in arrival order.
+Only when four WB_ACKs wait for the data-bank link at once does a fifth wait in its bank's queue, and the later responses of its bank then wait behind it.
 An entry answer waits until the last data-bank command of its entry is at the pins, and while its bank's queue holds a response, which may be an older one to its line.
 It leaves when no pass response can, after the WB_ACKs; a late WB_ACK or an entry answer that has been passed over in 15 cycles in which it could have left goes first, which bounds the time until its entry retires.
 So the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
@@ -207,7 +211,8 @@ Each parked request keeps its cause (the entry it matched, or the resource it la
 Its eligibility is evaluated in each cycle from the present state, such as the matched entry's valid bit, and not from a retirement pulse.
 A request that matched an entry in the cycle in which the entry retired is therefore eligible again in the next cycle.
 The arbiter takes the oldest eligible request of its bank, after the bank's reservation holder, and it does not matter whether that request waits in the park store or in the ingress buffer or has not waited at all.
-A waiting request is therefore passed only by older requests, by the holder, and once each time it becomes eligible by a new request that takes the direct path while the oldest is staged, and each returned credit or freed entry goes to the oldest request that waits for it.
+A new request that finds its bank busy is staged at once when no older request is staged in that cycle, so it does not lose a cycle in the pool.
+A waiting request is therefore passed only by older requests, by the holder, and once each time it becomes eligible by a new request, which either takes the direct path to an idle bank while the waiting request is staged or was staged in the cycle before the waiting request became eligible, and each returned credit or freed entry goes to the oldest request that waits for it.
 A request that has to wait in the ingress buffer moves to a free park place in the order of pool indices. The move returns its ingress credit and leaves its turn unchanged.
 
 Requests to one line are chained in arrival order in the request pool, which holds every request from its arrival until its pass completes, parked or not.
@@ -604,10 +609,14 @@ Hit latency
 Pin to pin, a hit passes the input register, A, R, L, W and the output register.
 The request is captured in the cycle it arrives, and the response leaves in the fifth cycle after, so an unloaded hit takes 5 cycles.
 Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
-The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers and the oldest of them goes first.
-The bench's latency run gives 7 cycles as its figure, reached behind two writing passes and among loaded traffic: 5 unloaded, 7 for 10 hits behind two writing passes of one bank, 7 for 527 hits while misses of other sets complete at 50% of a request per clock and for 809 hits at 80%, and 7 for 31 hits while eight fills return.
-At 80% it leaves out 5 WBs whose ``WR_CORE`` waited for the data-bank link past the limit, which no WB_ACK can meet.
-On 4 of 40 further seeds of that traffic a WB is answered in 8 to 10 cycles, because its WB_ACK waited behind one that the data-bank link had made late (design review, after S15).
+A hit that arrives while its bank is busy waits in the staging register and enters A as soon as the bank is free, so it loses no cycle beyond those holds.
+The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers, the one whose request arrived first goes first, and a pass response waits for a WB_ACK held for the data-bank link only if it is to that WB_ACK's set.
+With the banks drawn at random a bank can get more than one request in two cycles, so a hit can find more than two writing passes ahead, and the two banks' responses can meet at the pins. Both are conflicts for a bank or for the response link.
+
+The bench's latency run gives 7 cycles as its figure on seed 1: 5 unloaded, 7 behind two writing passes, at most 7 for three reads of one bank at every pair of spacings from one to four cycles, 7 for 527 and 809 hits among misses of other sets at 50% and 80% of a request per clock with the banks in turn, 7 for 487 and 393 hits with the banks drawn at random, and 7 for 36 hits while eight fills return.
+With the banks in turn it leaves out only WBs whose ``WR_CORE`` waited for the data-bank link past the limit (5 at 80%, 1 among the fills), which no WB_ACK can meet.
+With the banks at random and 80% it also leaves out 153 hits held behind more than two writes of their bank by the plan's pipeline, 181 behind a held pass of their bank, 31 that met the response pins busy in every cycle from the one in which their response was due, and 7 that met their set in the slice.
+The latency run on 40 seeds is recorded in ``runs/release_1_3.rst``.
 
 Throughput
 ~~~~~~~~~~
@@ -763,6 +772,14 @@ From here on an RTL change needs a reason from a report, a review finding or a f
      - bench case ``hit_kinds`` failed on release 1.1: a WB behind two writing passes was answered in 8 cycles, because the WB_ACK always left a cycle after its ``WR_CORE``
    * - ``INJECT.ARM`` is cleared by the control reset only
      - bench case ``reset_keeps_inject`` failed on release 1.1: a core reset cleared ``ARM``, and an arm written during a core reset read 0 at once
+   * - a held WB_ACK waits in the WB_ACK queue whenever it has room, counting the responses of its bank queued ahead of it, and a late WB_ACK moves to a register of its own (Bank pipeline)
+     - bench case ``grant_past_held_wb_ack`` failed on release 1.2: a read hit's grant waited in its bank's queue behind a WB_ACK that waited for the data-bank link and was answered in 8 cycles; the latency run on further seeds answered WBs in 8 to 10 cycles behind a late WB_ACK in the WB_ACK queue (design review, T6)
+   * - a new request whose bank is busy goes to the staging register at once when no older request is staged (Bank pipeline, Park store and wake-up)
+     - bench case ``staged_hit`` failed on release 1.2: of three reads of one bank sent 2 and 1 cycles apart the third was answered in 8 cycles, because it was staged from the pool a cycle after its bank could take it
+   * - pass responses are ordered at the response pins by the cycle in which their request reached the pin register (Bank pipeline)
+     - the latency run's traffic with banks chosen at random failed on the repaired staging: a hit that waited in the staging register behind a pass held in R started in A with a younger hit of the other bank and lost the tie at the pins
+   * - an arm of ``INJECT`` that acts in the cycle of an injection is taken by the next lookup
+     - bench case ``inject_rearm`` failed on release 1.2: ``ARM`` read 1 after three more lookups and only one parity error was counted (design review R13)
 
 Verification
 ------------
@@ -779,7 +796,7 @@ Each run is selected with ``test=NAME``.
    * - ``workload``
      - sustained mixed traffic over both banks with misses and back-invalidations, prints ``FIGURE req_per_kcycle N`` (at least 990) and gives the activity for power
    * - ``latency``
-     - hits of every kind answered from their pass (RD_S, RD_X, UPG, WB, EVC), unloaded, behind two writing passes of one bank, while misses of other sets complete at 50% and 80% of a request per clock, and while eight fills return with hits at one per clock (``fill_answers``); hits that meet their set in the slice or a resource conflict are left out and counted by reason; prints ``FIGURE hit_latency_cycles N`` (at most 7)
+     - hits of every kind answered from their pass (RD_S, RD_X, UPG, WB, EVC), unloaded, behind two writing passes of one bank, three reads of one bank at every pair of spacings from one to four cycles (``staged_hit``), while misses of other sets complete at 50% and 80% of a request per clock with the banks in turn and drawn at random, while eight fills return with hits at one per clock (``fill_answers``), and a read whose grant must not wait behind a WB_ACK held for the data-bank link (``grant_past_held_wb_ack``); hits that meet their set in the slice or a resource conflict (a held pass of their bank, more than two writes of their bank ahead by the plan's pipeline, a response credit, a late ``WR_CORE``, or a response link busy in every cycle since their response was due) are left out and counted by reason; prints ``FIGURE hit_latency_cycles N`` (at most 7)
    * - ``same_set``
      - streams to one set, a core's eviction followed at once by its read of the same line, and order per set and per line
    * - ``castout``
@@ -787,7 +804,7 @@ Each run is selected with ``test=NAME``.
    * - ``limits``
      - withheld memory and invalidate credits with hits still answered in 7 cycles, a hot line during a long fill, full tracker, full park store, a miss to a fully locked set while other cores keep reading its lines (the bound after the first lock drains), its holder stalled for memory room and for an entry, memory room counted with credits withheld and returned one at a time, a full data-bank queue, WRITEs taken in turn, and misses that wait in the ingress buffer while the park store is full getting their READs in arrival order (``waiting_request_order``)
    * - ``errors``
-     - parity injection corrupting one pass (counted and logged once, also with the bank idle after it), stray acks and completions, reserved opcodes, error log and interrupt
+     - parity injection corrupting one pass (counted and logged once, also with the bank idle after it), an arm written while a pass takes the previous injection (``inject_rearm``), stray acks and completions, reserved opcodes, error log and interrupt
    * - ``core_reset``
      - ``rst_core_n`` in mid-traffic with the link models reset alike, a request in the first cycle after the credits return, a reset while a reservation holder is stalled, and ``INJECT.ARM`` kept across a core reset and written during one (``reset_keeps_inject``)
    * - ``ctrl_reset``

@@ -13,7 +13,7 @@ module dir_bank
   input  logic              a_valid,
   input  req_t              a_req,
   input  logic [POOL_W-1:0] a_src,
-  input  logic [3:0]        a_stamp,         // cycle of the start in A, modulo 16
+  input  logic [3:0]        a_stamp,         // cycle of the arrival in the pin register, modulo 16
   output logic              a_ready,
   output logic [1:0]        passes_rsp,      // passes in R and L, and a pass in W with an answer
   output logic [1:0]        passes_dbk,      // passes in R and L, and a pass in W with a data-bank command

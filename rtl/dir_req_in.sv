@@ -8,6 +8,7 @@ module dir_req_in
   input  logic                       rst,
   input  logic                       test_mode,
   input  logic                       ready,
+  input  logic [3:0]                 pass_clock,      // the present cycle, modulo 16
 
   // PINS
   input  logic                       req_valid,
@@ -30,6 +31,7 @@ module dir_req_in
   output logic [1:0]                 dispatch_valid,
   output req_t [1:0]                 dispatch_req,
   output logic [1:0][POOL_W-1:0]     dispatch_src,
+  output logic [1:0][3:0]            dispatch_stamp,  // cycle of arrival in the pin register
 
   // PASS OUTCOMES FROM W
   input  logic [1:0]                 fin_valid,
@@ -80,6 +82,7 @@ module dir_req_in
   logic [POOL-1:0][5:0]        cause_id;
   logic [POOL-1:0]             wake;
   req_t [POOL-1:0]             pool_req;
+  logic [POOL-1:0][3:0]        pool_stamp;
   logic [4:0]                  parked_count;
 
   // FREE ENTRY AND SAME-LINE CHAIN OF THE ARRIVING REQUEST
@@ -193,18 +196,22 @@ module dir_req_in
   // STAGING
   // The oldest eligible pool request of each bank waits in a staging register, so that the age
   // choice and the request select end there and not at the pass register. The pin register still
-  // goes straight to an idle bank.
+  // goes straight to an idle bank. When its bank is busy and no pool request is chosen, it goes to
+  // the staging register at once, because a trip through the pool would cost it a cycle.
   req_t [1:0]              staged_req;
   logic [1:0][POOL_W-1:0]  staged_src;
+  logic [1:0][3:0]         staged_stamp;
   logic [1:0]              stage_take;
   logic [1:0]              stage_load;
+  logic [1:0]              stage_input;
 
   assign stage_take = staged & bank_ready;
   assign stage_open = ~staged | stage_take;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      stage_load[bank] = |grant[bank];
+      stage_input[bank] = stage_open[bank] & ~(|grant[bank]) & input_eligible[bank] & ~grant_input[bank];
+      stage_load[bank] = (|grant[bank]) | stage_input[bank];
     end
   end
 
@@ -220,23 +227,32 @@ module dir_req_in
   // The grants are one-hot, so the request is an AND-OR select.
   req_t [1:0]              stage_request;
   logic [1:0][POOL_W-1:0]  stage_source;
+  logic [1:0][3:0]         stage_stamp;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       stage_request[bank] = '0;
       stage_source[bank] = '0;
+      stage_stamp[bank] = '0;
       for (int entry = 0; entry < POOL; entry++) begin
         stage_request[bank] = stage_request[bank] | ({$bits(req_t){grant[bank][entry]}} & pool_req[entry]);
         stage_source[bank] = stage_source[bank] | ({POOL_W{grant[bank][entry]}} & POOL_W'(entry));
+        stage_stamp[bank] = stage_stamp[bank] | ({4{grant[bank][entry]}} & pool_stamp[entry]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (stage_load[bank]) begin
+      if (stage_input[bank]) begin
+        staged_req[bank] <= in_req;
+        staged_src[bank] <= alloc_index;
+        staged_stamp[bank] <= pass_clock;
+      end
+      else if (stage_load[bank]) begin
         staged_req[bank] <= stage_request[bank];
         staged_src[bank] <= stage_source[bank];
+        staged_stamp[bank] <= stage_stamp[bank];
       end
     end
   end
@@ -247,6 +263,7 @@ module dir_req_in
       dispatch_valid[bank] = stage_take[bank] | grant_input[bank];
       dispatch_req[bank] = staged[bank] ? staged_req[bank] : in_req;
       dispatch_src[bank] = staged[bank] ? staged_src[bank] : alloc_index;
+      dispatch_stamp[bank] = staged[bank] ? staged_stamp[bank] : pass_clock;
     end
   end
 
@@ -283,8 +300,8 @@ module dir_req_in
     end
     // Three early credits and three parks in one cycle fit while seven places are left.
     for (int bank = 0; bank < 2; bank++) begin
-      stage_credit[bank] = stage_load[bank] & ~dispatch_parked[bank] & (park_slots >= 5'd7);
-      input_credit[bank] = grant_input[bank] & (park_slots >= 5'd7);
+      stage_credit[bank] = (|grant[bank]) & ~dispatch_parked[bank] & (park_slots >= 5'd7);
+      input_credit[bank] = (grant_input[bank] | stage_input[bank]) & (park_slots >= 5'd7);
     end
     fin_park[0] = fin_valid[0] & fin_wait[0] & ~fin_was_parked[0] & ~fin_credited[0] & (park_slots >= 5'd1);
     fin_park[1] = fin_valid[1] & fin_wait[1] & ~fin_was_parked[1] & ~fin_credited[1] & (park_slots >= 5'd1 + 5'(fin_park[0]));
@@ -392,7 +409,7 @@ module dir_req_in
       if (in_valid) begin
         valid[alloc_index] <= 1'b1;
         parked[alloc_index] <= 1'b0;
-        inflight[alloc_index] <= grant_input[0] | grant_input[1];
+        inflight[alloc_index] <= (|grant_input) | (|stage_input);
         credited[alloc_index] <= |input_credit;
         dep_valid[alloc_index] <= |chain_tail;
         dep_index[alloc_index] <= tail_index;
@@ -421,12 +438,15 @@ module dir_req_in
     );
 
     req_t request_q;
+    logic [3:0] stamp_q;
 
     always_ff @(posedge entry_clk) begin
       request_q <= in_req;
+      stamp_q <= pass_clock;
     end
 
     assign pool_req[entry] = request_q;
+    assign pool_stamp[entry] = stamp_q;
   end
 
   // PARK COUNT

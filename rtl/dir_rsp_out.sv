@@ -16,7 +16,7 @@ module dir_rsp_out
   input  logic [2:0][RSP_W-1:0] in_data,
   input  logic [2:0]            in_hold,       // an answer waits for data-bank commands sent ahead of it
   input  logic [2:0][5:0]       in_mark,
-  input  logic [1:0][3:0]       in_stamp,      // cycle in which the pass started in A
+  input  logic [1:0][3:0]       in_stamp,      // cycle in which the request reached the pin register
   input  logic [3:0]            pass_clock,    // the present cycle, on the same count
   input  logic [5:0]            dbk_sent_count,
   input  logic [5:0]            dbk_sent_next, // including the command that loads the data-bank pins now
@@ -48,9 +48,12 @@ module dir_rsp_out
   // HELD WB_ACKS
   // A WB_ACK whose WR_CORE is still queued waits apart, so that later responses of its bank do not
   // wait for the data-bank link. It may load the pins in the cycle in which its WR_CORE loads the
-  // data-bank pins. It goes apart only from an empty bank queue, so that every response that it
-  // holds back by its set is younger.
+  // data-bank pins. Each entry counts the responses of its bank queued ahead of it. It leaves only
+  // once they have gone, and holds back the responses to its set only from then on, when every one
+  // of them is younger.
   logic [1:0]                bank_empty;
+  logic [1:0][3:0]           bank_count;
+  logic [1:0]                bank_pop;
   logic [1:0]                pass_hold;
   logic [1:0]                wback_push;
   logic [1:0][STAMPED_W-1:0] stamped;
@@ -65,7 +68,8 @@ module dir_rsp_out
   assign stamped[1] = {in_stamp[1], in_data[1]};
   assign pass_hold[0] = in_hold[0] & (dbk_sent_next != in_mark[0]);
   assign pass_hold[1] = in_hold[1] & (dbk_sent_next != in_mark[1]);
-  assign wback_push = (wback_count <= 3'(WBACK_DEPTH - 2)) ? (in_valid[1:0] & pass_hold & bank_empty) : 2'b00;
+  assign wback_push[0] = in_valid[0] & pass_hold[0] & (wback_count <= 3'(WBACK_DEPTH - 1));
+  assign wback_push[1] = in_valid[1] & pass_hold[1] & ((wback_count + 3'(wback_push[0])) <= 3'(WBACK_DEPTH - 1));
 
   dir_msg_fifo #(
     .WIDTH (STAMPED_W),
@@ -80,13 +84,52 @@ module dir_rsp_out
     .push_hold     (2'b11),
     .push_mark     (in_mark[1:0]),
     .release_count (dbk_sent_next),
-    .pop           (wback_send),
+    .pop           (wback_pop),
     .head_ready    (wback_ready),
     .head_data     (wback_head),
     .count         (wback_count),
     .occupied      (wback_occupied),
     .stored        (wback_stored)
   );
+
+  // Responses ahead of each entry, on the queue's own slot order
+  logic [1:0]                   wback_write;
+  logic [1:0]                   wback_read;
+  logic [WBACK_DEPTH-1:0][3:0]  wback_ahead;
+  logic [WBACK_DEPTH-1:0]       wback_clear;
+  logic                         wback_go;
+  logic                         wback_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wback_write <= '0;
+      wback_read <= '0;
+      wback_ahead <= '0;
+    end
+    else begin
+      for (int entry = 0; entry < WBACK_DEPTH; entry++) begin
+        logic bank;
+        bank = wback_stored[entry][0];
+        if (wback_ahead[entry] != 4'd0) begin
+          wback_ahead[entry] <= wback_ahead[entry] - 4'(bank_pop[bank]);
+        end
+      end
+      if (wback_push[0]) begin
+        wback_ahead[wback_write] <= bank_count[0] - 4'(bank_pop[0]);
+      end
+      if (wback_push[1]) begin
+        wback_ahead[wback_write + 2'(wback_push[0])] <= bank_count[1] - 4'(bank_pop[1]);
+      end
+      wback_write <= wback_write + 2'(wback_push[0]) + 2'(wback_push[1]);
+      wback_read <= wback_read + 2'(wback_pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < WBACK_DEPTH; entry++) begin : g_wback_clear
+    assign wback_clear[entry] = wback_occupied[entry] & (wback_ahead[entry] == 4'd0);
+  end
+
+  assign wback_go = wback_ready & (wback_ahead[wback_read] == 4'd0);
 
   // A response to the set of a waiting WB_ACK stays behind it, so that the requests to a line are
   // answered in their order.
@@ -119,6 +162,8 @@ module dir_rsp_out
     assign bank_in = in_valid[bank] & ~wback_push[bank];
     assign empty = count == 4'd0;
     assign bank_empty[bank] = empty;
+    assign bank_count[bank] = count;
+    assign bank_pop[bank] = bank_send[bank] & ~empty;
     assign bank_ready[bank] = head_ready | (empty & bank_in & ~pass_hold[bank]);
     assign bank_next[bank] = empty ? stamped[bank] : head;
 
@@ -135,7 +180,7 @@ module dir_rsp_out
       .push_hold     (pass_hold[bank]),
       .push_mark     (in_mark[bank]),
       .release_count (dbk_sent_next),
-      .pop           (bank_send[bank] & ~empty),
+      .pop           (bank_pop[bank]),
       .head_ready    (head_ready),
       .head_data     (head),
       .count         (count),
@@ -190,12 +235,14 @@ module dir_rsp_out
   );
 
   // PIN CHOICE
-  // Among the responses of passes and the WB_ACKs released on time, the one whose pass started first
-  // goes, so that a hit held in R is not passed by a younger hit of the other bank. A WB_ACK released
-  // too late to answer in 7 cycles, having waited for the data-bank link, goes after the responses of
-  // passes, and an entry answer after both. Each of these goes at the latest once passed over in
-  // LATE_WAIT cycles in which it could have left, which bounds its wait. An entry answer also waits
-  // while its bank's queue holds a response, which may be an older one to its line.
+  // Among the responses of passes and the WB_ACKs released on time, the one whose request arrived
+  // first goes, so that a hit that waited in the staging register or was held in R is not passed by a
+  // younger hit of the other bank. A WB_ACK released
+  // too late to answer in 7 cycles, having waited for the data-bank link, moves from the head of its
+  // queue to a register of its own, so that the WB_ACKs behind it keep their time, and goes after the
+  // responses of passes. An entry answer goes after both. Each of these goes at the latest once passed
+  // over in LATE_WAIT cycles in which it could have left, which bounds its wait. An entry answer also
+  // waits while its bank's queue holds a response, which may be an older one to its line.
   logic [4:0] credits;
   logic       can_send;
   logic [3:0] stamp_0;
@@ -203,6 +250,13 @@ module dir_rsp_out
   logic [3:0] wback_stamp;
   logic [3:0] wback_age;
   logic       wback_late;
+  logic       wback_on_time;
+  logic       late_valid;
+  logic [RSP_W-1:0] late_data;
+  logic       late_take;
+  logic       late_send;
+  logic       late_turn;
+  logic [3:0] late_wait;
   logic [1:0] bank_clear;
   logic       wback_first;
   logic       bank_0_first;
@@ -220,6 +274,42 @@ module dir_rsp_out
   assign wback_age = pass_clock - wback_stamp;
   assign wback_late = wback_age >= 4'(LATE_AGE);
 
+  // LATE WB_ACK
+  // A WB_ACK to the set of the late one stays behind it, as do the responses to that set.
+  logic late_set_head;
+  logic [1:0] late_set_bank;
+  logic late_set_answer;
+
+  assign late_set_head = late_valid & (late_data[8:0] == wback_head[8:0]);
+  assign late_set_bank[0] = late_valid & (late_data[8:0] == bank_next[0][8:0]);
+  assign late_set_bank[1] = late_valid & (late_data[8:0] == bank_next[1][8:0]);
+  assign late_set_answer = late_valid & (late_data[8:0] == answer_next[8:0]);
+  assign wback_on_time = wback_go & ~late_set_head;
+  assign late_take = wback_on_time & wback_late & ~late_valid & ~wback_send;
+  assign wback_pop = wback_send | late_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+    end
+    else begin
+      late_valid <= late_take | (late_valid & ~late_send);
+    end
+  end
+
+  logic late_clk;
+
+  dir_clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (late_take),
+    .test_enable (test_mode),
+    .gclk        (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    late_data <= wback_head[RSP_W-1:0];
+  end
+
   // A stamp is no later than another when their distance is under half the stamp range.
   function automatic logic no_later(input logic [3:0] stamp, input logic [3:0] other);
     logic [3:0] distance;
@@ -227,28 +317,31 @@ module dir_rsp_out
     return distance < 4'd8;
   endfunction
 
-  assign bank_clear[0] = bank_ready[0] & ~wback_set(bank_next[0][8:0], wback_occupied, wback_stored);
-  assign bank_clear[1] = bank_ready[1] & ~wback_set(bank_next[1][8:0], wback_occupied, wback_stored);
+  assign bank_clear[0] = bank_ready[0] & ~wback_set(bank_next[0][8:0], wback_clear, wback_stored) & ~late_set_bank[0];
+  assign bank_clear[1] = bank_ready[1] & ~wback_set(bank_next[1][8:0], wback_clear, wback_stored) & ~late_set_bank[1];
   assign bank_any = |bank_clear;
-  assign wback_first = wback_ready & ~wback_late & (~bank_clear[0] | no_later(wback_stamp, stamp_0)) &
+  assign wback_first = wback_on_time & ~wback_late & (~bank_clear[0] | no_later(wback_stamp, stamp_0)) &
                        (~bank_clear[1] | no_later(wback_stamp, stamp_1));
   assign bank_0_first = bank_clear[0] & ~wback_first & (~bank_clear[1] | no_later(stamp_0, stamp_1));
   assign bank_1_first = bank_clear[1] & ~wback_first & ~bank_0_first;
 
   assign can_send = credits != 5'd0;
   assign answer_any = (answer_ready | answer_bypass_ready) & bank_empty[answer_next[0]] &
-                      ~wback_set(answer_next[8:0], wback_occupied, wback_stored);
-  assign answer_turn = answer_any & (~(bank_any | wback_ready) | (answer_wait == 4'(LATE_WAIT)));
-  assign wback_turn = wback_ready & ~answer_turn & (wback_first | ~bank_any | (wback_wait == 4'(LATE_WAIT)));
+                      ~wback_set(answer_next[8:0], wback_occupied, wback_stored) & ~late_set_answer;
+  assign answer_turn = answer_any & (~(bank_any | wback_on_time | late_valid) | (answer_wait == 4'(LATE_WAIT)));
+  assign wback_turn = wback_on_time & ~answer_turn & (wback_first | ~bank_any | (wback_wait == 4'(LATE_WAIT)));
+  assign late_turn = late_valid & ~answer_turn & ~wback_turn & (~bank_any | (late_wait == 4'(LATE_WAIT)));
   assign answer_send = can_send & answer_turn;
   assign wback_send = can_send & wback_turn;
-  assign bank_send[0] = can_send & bank_0_first & ~answer_turn & ~wback_turn;
-  assign bank_send[1] = can_send & bank_1_first & ~answer_turn & ~wback_turn;
+  assign late_send = can_send & late_turn;
+  assign bank_send[0] = can_send & bank_0_first & ~answer_turn & ~wback_turn & ~late_turn;
+  assign bank_send[1] = can_send & bank_1_first & ~answer_turn & ~wback_turn & ~late_turn;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_wait <= 4'd0;
       wback_wait <= 4'd0;
+      late_wait <= 4'd0;
     end
     else begin
       if (answer_send) begin
@@ -257,11 +350,17 @@ module dir_rsp_out
       else if (answer_any & can_send & (answer_wait != 4'(LATE_WAIT))) begin
         answer_wait <= answer_wait + 4'd1;
       end
-      if (wback_send) begin
+      if (wback_pop) begin
         wback_wait <= 4'd0;
       end
-      else if (wback_ready & can_send & (wback_wait != 4'(LATE_WAIT))) begin
+      else if (wback_on_time & can_send & (wback_wait != 4'(LATE_WAIT))) begin
         wback_wait <= wback_wait + 4'd1;
+      end
+      if (late_send) begin
+        late_wait <= 4'd0;
+      end
+      else if (late_valid & can_send & (late_wait != 4'(LATE_WAIT))) begin
+        late_wait <= late_wait + 4'd1;
       end
     end
   end
@@ -272,7 +371,7 @@ module dir_rsp_out
   logic       out_load;
   logic       out_clk;
 
-  assign rsp_load = wback_send | (|bank_send) | answer_send;
+  assign rsp_load = wback_send | late_send | (|bank_send) | answer_send;
   assign out_load = rst | rsp_load;
 
   dir_clock_gate u_out_gate (
@@ -300,6 +399,9 @@ module dir_rsp_out
     end
     else if (wback_send) begin
       rsp_data <= wback_head[RSP_W-1:0];
+    end
+    else if (late_send) begin
+      rsp_data <= late_data;
     end
     else if (bank_send[0]) begin
       rsp_data <= bank_next[0][RSP_W-1:0];

@@ -108,6 +108,7 @@ module dir_slice
   logic [1:0]              dispatch_valid;
   req_t [1:0]              dispatch_req;
   logic [1:0][POOL_W-1:0]  dispatch_src;
+  logic [1:0][3:0]         dispatch_stamp;
   logic [1:0][1:0]         passes_rsp;
   logic [3:0]              pass_clock;
   logic [1:0][3:0]         rsp_in_stamp;
@@ -220,6 +221,7 @@ module dir_slice
     .rst            (core_rst),
     .test_mode      (test_mode),
     .ready          (ready),
+    .pass_clock     (pass_clock),
     .req_valid      (req_valid),
     .req_data       (req_data),
     .req_credit     (req_credit),
@@ -236,6 +238,7 @@ module dir_slice
     .dispatch_valid (dispatch_valid),
     .dispatch_req   (dispatch_req),
     .dispatch_src   (dispatch_src),
+    .dispatch_stamp (dispatch_stamp),
     .fin_valid      (fin_valid),
     .fin_src        (fin_src),
     .fin_wait       (fin_wait),
@@ -256,7 +259,8 @@ module dir_slice
   );
 
   // PASS CLOCK
-  // Marks the cycle in which a pass starts in A, so that the response link can send the oldest first.
+  // Counts cycles modulo 16. The request ingress stamps each request with the cycle of its arrival,
+  // and the response link reads a response's age from that stamp to send the oldest first.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pass_clock <= 4'd0;
@@ -297,7 +301,7 @@ module dir_slice
     .a_valid        (dispatch_valid[0]),
     .a_req          (dispatch_req[0]),
     .a_src          (dispatch_src[0]),
-    .a_stamp        (pass_clock),
+    .a_stamp        (dispatch_stamp[0]),
     .a_ready        (a_ready[0]),
     .passes_rsp     (passes_rsp[0]),
     .passes_dbk     (passes_dbk[0]),
@@ -367,7 +371,7 @@ module dir_slice
     .a_valid        (dispatch_valid[1]),
     .a_req          (dispatch_req[1]),
     .a_src          (dispatch_src[1]),
-    .a_stamp        (pass_clock),
+    .a_stamp        (dispatch_stamp[1]),
     .a_ready        (a_ready[1]),
     .passes_rsp     (passes_rsp[1]),
     .passes_dbk     (passes_dbk[1]),
@@ -428,21 +432,11 @@ module dir_slice
   );
 
   // PARITY INJECTION
-  // One pass takes an armed injection, bank 0 first; the local flag covers the cycle before the register clears.
-  logic inj_taken;
-
-  assign inj_apply[0] = inj_armed & ~inj_taken & w_busy[0];
-  assign inj_apply[1] = inj_armed & ~inj_taken & w_busy[1] & ~w_busy[0];
+  // One pass takes an armed injection, bank 0 first. The flag clears at the same edge, unless a new
+  // arm acts in that cycle, which the next pass then takes.
+  assign inj_apply[0] = inj_armed & w_busy[0];
+  assign inj_apply[1] = inj_armed & w_busy[1] & ~w_busy[0];
   assign inj_done = |inj_apply;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      inj_taken <= 1'b0;
-    end
-    else begin
-      inj_taken <= (inj_taken | inj_done) & inj_armed;
-    end
-  end
 
   // TRACKER
   dir_tracker #(
