@@ -461,3 +461,168 @@ Its three faults were repaired before the release run, and random seed 40 at 24 
      - random runs of the review
 
 The bench's latency run, repeated on 40 seeds of its loaded traffic after the repairs, stays within 7 cycles on 36 of them. On the other four a WB at 80% of a request per clock is answered in 8 to 10 cycles: its WB_ACK was released in time, but it waited in the WB_ACK queue behind one that the data-bank link had made late, and so went after the pass responses too. This is open.
+
+Review of the release 1.3 repairs
+---------------------------------
+
+Release 1.3 changes the RTL after the freeze to repair three defects: a WB_ACK held for its ``WR_CORE`` that waited in its bank's queue whenever that queue was not empty, a new request that reached a busy bank one cycle late through the pool, and an ``INJECT.ARM`` written in the cycle of an injection that stayed armed and injected nothing more.
+The requirements, the plan, the interface specification and the change against release 1.2 were given to a reviewer who had not written it, twice: first on a version in which a late WB_ACK stayed in the WB_ACK queue, then on the final version, which moves it to a register of its own.
+The first review worked the new logic through by hand and ran the committed testbench on the repaired RTL: the sign-off bench run at 24 entries (15 of 15 items, 994 requests per 1000 cycles, 7 cycles), random seeds 1 to 300 at 24 entries (2.03 million cycles) and 1 to 150 at 40 entries (1.01 million cycles), the latency run on seeds 1 to 40 at both sizes, and the other eight directed runs at 40 entries.
+Every run passed except the latency run on seeds 8, 14, 16 and 27 at both sizes (T6), which led to the late register of the final version (T19).
+For comparison it ran release 1.2 on random seeds 1 to 300 and latency seeds 1 to 40 at 24 entries.
+Temporary monitors bound to the response link, the request ingress and the register block counted the events named below, and a temporary bench case armed ``INJECT`` at 12 offsets against a lookup and at 10 offsets against a core reset, on both releases.
+Cycle counts are those of the runs that pass, because a failing run stops before its monitor reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - T1
+     - a held WB_ACK behind an older response of its bank
+     - The WB_ACK now enters its own queue with the number of its bank's queued responses after this cycle's pop, and that number falls with every later pop of its bank. All 11,458 held WB_ACKs at 24 entries and 6,290 at 40 entered their own queue, 353 and 158 of them with responses ahead. Release 1.2 put 343 of 11,405 into a bank queue on the same seeds, where they held later responses.
+     - holds
+     - the review's monitor on random and latency runs
+   * - T2
+     - an EVC's WB_ACK queued in the bank queue, then a held WB_ACK to the same line (S1)
+     - The later WB_ACK counts the EVC's and leaves only after it. It holds back responses to its set only from count 0, so it never holds back an older one. A younger response to the set is queued behind the counted ones and reaches the head only once the count is 0, when the hold applies.
+     - holds
+     - argument, the per-line order check in every random run (seed 40 included)
+   * - T3
+     - deadlock through the set hold or the queue's order
+     - The set hold matches only responses of the same bank. Two entries of one bank count down on the same pops, and the younger never has the smaller count, so an entry at 0 never holds back a response that an older entry still counts. The head's count waits only for bank responses, which wait for credits, age and released holds.
+     - holds
+     - argument, no run hung
+   * - T4
+     - WB_ACK against its ``WR_CORE``, entry answer against its last command, queue depth, the 15-cycle bound
+     - The release marks are unchanged and the count only adds a condition. Bank 1's push allows for bank 0's push in the same cycle, so the queue stays within 4. Both turns and the wait counter now use the released head with count 0.
+     - holds
+     - the bench's order checks in every run
+   * - T5
+     - a fifth held WB_ACK while four wait
+     - Not reached in 3.53 million monitored cycles: no held WB_ACK entered a bank queue and the WB_ACK queue never held four. It needs five WB_ACKs held at once, that is WB passes of both banks in about five consecutive cycles while five or more commands are ahead in the data-bank queue. Such traffic was not built.
+     - note, open
+     - the review's monitor
+   * - T6
+     - a WB_ACK released in time behind a late one in the WB_ACK queue
+     - The queue leaves in order over both banks and the late rule reads the head's age, so a WB_ACK released in time waits behind one that the data-bank link made late, then counts as late itself and goes after the pass responses. Latency seed 14 at 80% shows it: the WB_ACK of set 0x199 entered at age 3 behind the late WB_ACK of set 0x183, reached the head at age 6 and left after two pass responses, so the WB took 10 cycles. Seeds 8, 14, 16 and 27 fail the latency run with WBs at 8, 10, 8 and 9 cycles at both sizes, as on release 1.2. The Order text proposed for the interface, that a later pass response does not wait for a WB_ACK that waits for its ``WR_CORE``, does not hold for WB_ACKs. Taking the late mark in each entry when its own hold clears would let such a WB_ACK keep its age.
+     - fault, repaired (T19)
+     - ``test=latency`` seeds 8, 14, 16, 27
+   * - T7
+     - the late rule against the new count
+     - A WB_ACK whose count keeps it past age 6 after its ``WR_CORE`` has left is treated as late, though the data-bank link did not delay it, and goes after the pass responses. In release 1.2 it would have left in its bank queue's order. The latency run's results did not change.
+     - note
+     - argument only
+   * - T8
+     - other waits of a pass response behind a held WB_ACK
+     - Apart from T5 and T6, only the set hold remains: a response to the set of a WB_ACK at count 0 waits for that WB_ACK's ``WR_CORE``, even for another line. With a credit held, this kept back a ready response in 1,185 cycles of the random runs at 24 entries (856 on release 1.2). The latency run leaves such hits out by their set.
+     - note
+     - the review's monitor, plan section Bank pipeline
+   * - T9
+     - a new request staged from the pin register, and the same-line chain
+     - It is staged only while no request of its set is in the pool, so it has no chain and no older request of its set. It is written with its pool index and marked in flight, so the pool never grants it a second time.
+     - holds
+     - ``test=same_set``, ``test=limits``, random runs at both sizes
+   * - T10
+     - age order and overtaking
+     - The pin register's request is staged only when no pool request of its bank is chosen, so it never passes a request eligible in that cycle. A request that becomes eligible one cycle later is passed by it, once, because the direct path stays closed while the staging register is full. The monitor counted this 318 times in random seeds 1 to 300 at 24 entries. The bound of once each time a request becomes eligible holds, but the overtaking request now also goes to a busy bank, which the interface (Waiting requests) and the plan (Park store and wake-up) do not name.
+     - note, specification to correct
+     - the review's monitor, ``waiting_request_order``
+   * - T11
+     - set reservation rules
+     - The staging path reads the same eligibility as the direct path, which is closed while a request of the bank waits on its reservation. The one-cycle delay of that flag is unchanged, and the refusal rule keeps a free reservation from a younger staged request.
+     - holds
+     - ``test=same_set``, ``test=limits``, ``test=core_reset`` at 24 and 40 entries
+   * - T12
+     - early credits and park places
+     - A staged pin request excludes a pool grant of its own bank, so at most three early credits come in one cycle. Each is counted once in the early count and in the credits owed. With three parks that needs six of the seven places checked, as before. A pin request staged without a reserved place returns its credit at its end or park, as on the direct path.
+     - holds
+     - argument, ``test=limits``, random runs
+   * - T13
+     - timing of the staging load
+     - The staging decision comes from the OR of the bank's age choice and now also drives the arriving request's pool bits, the early count and the credits owed.
+     - note
+     - sign-off ``slack``
+   * - T14
+     - ``ARM`` written in the cycle of an injection (R13)
+     - In the bench case the second arm acted in the cycle of the first injection at write offsets 1 and 2. Release 1.2 then read ``ARM`` 1 after two more lookups with no second injection. The repair corrupted the next lookup and read ``ARM`` 0, so every arm that acted after the previous injection corrupted exactly one lookup.
+     - holds
+     - the review's bench case on both releases
+   * - T15
+     - two arms with no lookup between them, and the way field
+     - Two such arms give one injection, on the way of the later write. A write changes the way of a pending arm at its ``clk_ctrl`` edge, a cycle before its own arm acts. The specification's next lookup after each write is the same lookup, so this is consistent.
+     - note
+     - the review's bench case (offset 0), argument
+   * - T16
+     - an armed injection in the first cycle of a core reset (R12)
+     - At reset offset 2 the pass of the case's request was in W in the first cycle of the synchronized core reset. It took the injection, and the error log and counters, which the reset clears at the same edge, kept nothing of it. After the walk ``ARM`` read 0, so no lookup after the walk was corrupted. ``IRQ_STATUS`` was not checked. At offsets 0 and 1 ``ARM`` survived the reset as specified. Release 1.2 behaves the same. A copy with both ``inj_apply`` terms gated by the core reset kept ``ARM`` at offset 2 and passed ``test=errors``, ``test=core_reset`` and ``test=registers``.
+     - fault, open
+     - the review's bench case on both releases and on the gated copy
+   * - T17
+     - control reset with an armed injection
+     - The synchronized control reset clears ``ARM`` at its first edge. A pass in W in that cycle can still take the injection, which is logged and counted without setting ``IRQ_STATUS``, as the specification allows for an error during a control reset.
+     - note
+     - argument, ``test=ctrl_reset``
+   * - T18
+     - the bench's LRU-tree check in random traffic (R14, S15)
+     - Release 1.2 failed it on random seeds 50, 92 and 149 at 24 entries. The repaired RTL passed every random seed run. The repair changes the timing of passes, so this does not show that the cause is gone.
+     - note, open
+     - the review's random runs
+
+The second review read the final version's change against the first and ran the testbench on it with temporary monitors in the request ingress and the response link: random seeds 1 to 200 at 24 entries (1.35 million cycles) and 1 to 100 at 40 entries (0.68 million cycles), the latency run on seeds 1 to 40 at both sizes, and the eight other directed runs at both sizes, 396 runs in all, every one of which passed.
+The testbench it ran was the committed one before the latency run's random-bank traffic was added, and the RTL differed from the final one only in a comment (T25).
+The monitors checked in every dispatch that the stamp equals the request's arrival cycle modulo 16, which held in all 1.41 million dispatches, and counted the events named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - T19
+     - a WB_ACK released in time behind a late one (T6)
+     - A WB_ACK released at age 6 or more while the late register is free moves to the register, and the WB_ACK behind it reaches the head in the next cycle. The latency run now passes on seeds 8, 14, 16 and 27 at both sizes. The register took 1,145 WB_ACKs in the random runs at 24 entries, 594 at 40, and 107 in the latency runs at each size; each left once.
+     - holds
+     - ``test=latency`` seeds 1 to 40, the review's monitor
+   * - T20
+     - a second late WB_ACK while the register is full
+     - It stays at the head of the WB_ACK queue until the register is free, and the WB_ACKs behind it wait. This happened in 468 cycles of the random runs at 24 entries, 23 at 40 and 17 in the latency runs at each size, in 2 of those 17 cycles with a WB_ACK behind it. In the random runs at 24 entries a WB_ACK second in the queue reached age 5 while waiting behind the head 20 times, and so turned late. The text that the WB_ACKs behind a late one keep their time holds only for the first.
+     - fault, open
+     - the review's monitor; the plan's and the interface's text now name the case
+   * - T21
+     - a WB_ACK at the head to the set of the late one
+     - The head waits for the late WB_ACK of its set to leave, so that one line's answers keep their order, and the WB_ACKs behind it wait with it: 342 cycles in the random runs at 24 entries, 301 of them with WB_ACKs behind. The same set hold kept back bank responses in 2,465 cycles and entry answers in 2,586 at 24 entries (770 and 2,286 at 40). None of it was seen in the latency runs.
+     - note
+     - the review's monitor, the bench's per-line order checks
+   * - T22
+     - stamp order across the 16-cycle wrap
+     - Stamps are compared modulo 16 and order two responses only while their requests arrived less than 8 cycles apart. In the random runs at 24 entries 596,103 of 838,379 dispatches carried a request that had waited 8 cycles or more (up to 1,860, behind locked sets), so two such responses can go in the wrong age order. The order of one line's responses does not rest on the stamps, since a line belongs to one bank and its responses share a queue or wait for the set hold. In the latency runs at 40 entries 44 of 89,204 dispatches had waited 8 cycles or more; whether any of them was a hit that the latency run counts was not looked at.
+     - note
+     - the review's monitor; the plan now says so
+   * - T23
+     - the 15-cycle bound for the late register
+     - The late register's wait counter counts only cycles in which a response could leave. It reached 15 in 2 cycles of the random runs at 24 entries and in 1 cycle of the latency runs at each size, and the late WB_ACK left in the first such cycle in which a response could leave. The register held one WB_ACK for up to 1,067 cycles in random traffic, in which the bench withholds response credits for long stretches.
+     - holds
+     - the review's monitor
+   * - T24
+     - a fifth held WB_ACK while four wait (T5)
+     - Not reached in 2.58 million monitored cycles.
+     - note, open
+     - the review's monitor
+   * - T25
+     - the comment on the pass clock
+     - It still said that the count marks the cycle in which a pass starts in A, while the stamps are now arrival cycles. The comment now says so.
+     - repaired
+     - reading
+   * - T26
+     - the plan's and interface's text on the response link
+     - It did not say that an entry answer also waits for a WB_ACK of its set in the WB_ACK queue or the late register, that a hit waits for a late WB_ACK of its set, or T20 and T22. The text now says each.
+     - repaired
+     - reading

@@ -145,9 +145,11 @@ It waits in its own queue while that queue has room, so the later responses of i
 Each entry of that queue counts the responses of its bank that were queued ahead of it, and leaves only once they have gone.
 Once released it competes by age with the banks' responses, unless its request reached the input register six or more cycles before, which means it can no longer be answered within 7 cycles.
 Such a late WB_ACK moves to a register of its own and goes after the pass responses, so the WB_ACKs behind it in the queue keep their time.
+The register holds one: a second late WB_ACK stays at the head of the queue, and those behind it wait, until the register is free.
+Stamps are compared modulo 16, and of two stamps the one that the other does not precede by fewer than 8 cycles counts as the later, so the age order holds while two requests arrived less than 8 cycles apart.
 A bank response or WB_ACK to the set of a WB_ACK in the queue or the register waits behind it once the older responses of that bank have gone, when every such response is younger, so requests to one line are answered in arrival order.
 Only when four WB_ACKs wait for the data-bank link at once does a fifth wait in its bank's queue, and the later responses of its bank then wait behind it.
-An entry answer waits until the last data-bank command of its entry is at the pins, and while its bank's queue holds a response, which may be an older one to its line.
+An entry answer waits until the last data-bank command of its entry is at the pins, while its bank's queue holds a response, which may be an older one to its line, and while a WB_ACK to its set waits in the WB_ACK queue or the late register.
 It leaves when no pass response can, after the WB_ACKs; a late WB_ACK or an entry answer that has been passed over in 15 cycles in which it could have left goes first, which bounds the time until its entry retires.
 So the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
 A bank starts a pass in A only while its queue has room for its passes already past A and one more, and the tracker chooses an answer only while the answer queue has room for it.
@@ -610,7 +612,7 @@ Pin to pin, a hit passes the input register, A, R, L, W and the output register.
 The request is captured in the cycle it arrives, and the response leaves in the fifth cycle after, so an unloaded hit takes 5 cycles.
 Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
 A hit that arrives while its bank is busy waits in the staging register and enters A as soon as the bank is free, so it loses no cycle beyond those holds.
-The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers, the one whose request arrived first goes first, and a pass response waits for a WB_ACK held for the data-bank link only if it is to that WB_ACK's set.
+The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers, the one whose request arrived first goes first, and a pass response waits for a WB_ACK held for the data-bank link, or for a late one, only if it is to that WB_ACK's set.
 With the banks drawn at random a bank can get more than one request in two cycles, so a hit can find more than two writing passes ahead, and the two banks' responses can meet at the pins. Both are conflicts for a bank or for the response link.
 
 The bench's latency run gives 7 cycles as its figure on seed 1: 5 unloaded, 7 behind two writing passes, at most 7 for three reads of one bank at every pair of spacings from one to four cycles, 7 for 527 and 809 hits among misses of other sets at 50% and 80% of a request per clock with the banks in turn, 7 for 487 and 393 hits with the banks drawn at random, and 7 for 36 hits while eight fills return.
