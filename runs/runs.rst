@@ -52,4 +52,10 @@ ring, LRU junctions 20%              final   +29.3     0         +9.6       0   
 final RTL, ring, junctions 20%       final   +11.3     0         +7.7       0          0    n/r         ``release_1_2.rst``
 release 1.2, flow from empty         final   +43.1     0         +8.3       0          0    34,489      ``release_1_2.rst``
 same layout, release 1.2 (sign-off)  final   +55.9     0         +8.2       0          0    34,489      ``release_1_2.rst``
+first repair, one synthesis build    route   -         -         -          n/r        45   n/r         ``release_1_3.rst``
+first repair, best of eight builds   final   n/r       n/r       n/r        0          0    n/r         ``release_1_3.rst``
+first late register, junctions 30%   route   -         -         -          n/r        87   n/r         ``release_1_3.rst``
+final RTL, junctions 20%             final   +4.7      0         n/r        0          0    n/r         ``release_1_3.rst``
+release 1.3, flow from empty         final   +27.2     0         +8.5       0          0    n/r         ``release_1_3.rst``
+same layout, release 1.3 (sign-off)  final   +40.1     0         +7.7       0          0    34,565      ``release_1_3.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
