@@ -328,14 +328,20 @@ A request waits when
 * its line equals the line or the victim line of a valid tracker entry, whatever its opcode,
 * an older request to its line has not completed (it is in a pass, on its way to the park store, or parked),
 * it misses and all 16 ways of its set are locked,
-* it needs a tracker entry and none is free, or
-* it needs room for a memory request or an invalidate and the egress has none.
+* it needs a tracker entry and none is free,
+* it needs room for a memory request or an invalidate and the egress has none, or
+* it is a WB that writes its line and the WB_ACK queue has no place for its WB_ACK (see below).
 
 A pass that needs the memory link (a miss) has room while at most two requests wait in the slice's memory queue of 8 places, and a pass that sends an invalidate (a back-invalidation, or the INV or DOWNGRADE of the entry that a hit allocates) has room while no invalidate waits.
 So with the memory side withholding its credits, misses of one bank that come one at a time proceed until three READs wait in the slice, and the next miss waits.
 Each credit then returned sends one READ, and waiting misses proceed while their lookup finds at most two requests waiting.
 A lookup does not see the READ of its bank's pass one cycle ahead, nor the memory requests that the other bank and the tracker add in these cycles, so two misses of a bank can proceed on one credit and none on the next.
 For example, of 7 misses of bank 0 sent while the credits are withheld, 3 proceed and 4 wait, and the first credit returned lets 2 more proceed.
+
+A WB that writes its line (a hit in E owned by its core) sends its WB_ACK no earlier than its ``WR_CORE``, and the slice keeps up to four such WB_ACKs apart from the other responses.
+The lookup counts the WB_ACKs already waiting, those of the writing passes one cycle ahead in both banks (also one whose ``WR_CORE`` reaches the pins in that cycle) and, in bank 1, a WB in bank 0's lookup in the same cycle, and the WB waits when they fill the four places.
+So while the data-bank link is busy, a fifth writing WB waits until one of the four WB_ACKs has left, and a response of another pass waits for the data-bank link only behind a WB_ACK to its set.
+A waiting WB that is looked up again competes for the place with newer WBs already on their way, so its wait has no fixed bound, though it ends once the data-bank link drains.
 
 A waiting request moves to the park store (16 entries) and returns its ingress credit.
 While the park store is full it stays in the ingress buffer.
@@ -372,7 +378,7 @@ Order
 * The tracker takes its entries' memory WRITEs in turn by entry number: after the WRITE of entry p, the next WRITE taken is that of the lowest-numbered waiting entry above p, wrapping round to entry 0. So after an entry's ``RD_MEM`` has been sent, at most ``TRK_ENTRIES`` + 7 other WRITEs leave before its own. Its responses and data-bank commands are taken in turn in the same way.
 * Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
 * An answer of a tracker entry leaves ``rsp_`` no earlier than the cycle after the last data-bank command of the entry leaves ``dbk_cmd_``. A WB_ACK leaves ``rsp_`` no earlier than the cycle in which its pass's ``WR_CORE`` leaves ``dbk_cmd_``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
-* A response of a later pass does not wait for a WB_ACK that waits for its ``WR_CORE``, unless it is to the same set. The exceptions are a fifth such WB_ACK while four wait, which waits among the responses of its bank, so that they leave after it, and a WB_ACK whose request arrived six or more cycles before: it goes after the pass responses, and while one such WB_ACK waits, a second one and the WB_ACKs behind it wait for it.
+* A response of a later pass does not wait for a WB_ACK that waits for its ``WR_CORE``, unless it is to the same set. A WB_ACK whose request arrived six or more cycles before goes after the pass responses, and while one such WB_ACK waits, a second one and the WB_ACKs behind it wait for it.
 * A response sent from a pass (the grant of a plain hit, or a WB_ACK) that can leave goes before the answers of tracker entries. An entry answer waits while a response of a pass of its bank is still queued or a WB_ACK to its set waits, and otherwise leaves at the latest once pass responses have gone ahead of it in 15 cycles in which it could have left. So a pass response can reach ``rsp_`` before an older entry answer (one that waits for its ``FILL``, for instance), and a hit's grant does not wait behind a fill's. Entry answers leave in the order in which the tracker took them.
 * A response is never overtaken by a later response to the same core for the same line, because a core has at most one request outstanding for a line and an entry locks its line until its answer has left.
 * The response and invalidate links keep no order between them, even for one core and one line. An invalidate can leave before the grant of an earlier pass to the same core, for instance when a hit's grant waits for a response credit and a later miss in the set casts the line out. The core obligations below make this safe.

@@ -135,20 +135,21 @@ A bank reads in each cycle while no pass writes, and in alternate cycles while a
 
 Room in the egress is claimed in two steps.
 A reserves one response slot and one data-bank command slot for the pass.
-L checks room for a memory request or an invalidate, and a pass without that room waits like a conflict.
+L checks room for a memory request or an invalidate, and for a writeback that writes its line also a place in the WB_ACK queue, and a pass without that room waits like a conflict.
 W therefore never stalls, and hits are still answered while the memory side is full.
 
 The response link has four queues in front of its pin register: one of 8 for the responses of each bank's passes, one of 4 for WB_ACKs that wait for their ``WR_CORE``, and one of 8 for the answers of tracker entries.
 A pass response carries the cycle in which its request reached the input register, modulo 16, and of the two banks' responses the older goes first, so a hit that waited in the staging register or was held in R behind writing passes is not passed by a younger hit of the other bank.
 A WB_ACK waits until its ``WR_CORE`` loads the data-bank pins and can load the response pins in the same cycle.
-It waits in its own queue while that queue has room, so the later responses of its bank do not wait for the data-bank link.
+It waits in its own queue, so the later responses of its bank do not wait for the data-bank link.
 Each entry of that queue counts the responses of its bank that were queued ahead of it, and leaves only once they have gone.
 Once released it competes by age with the banks' responses, unless its request reached the input register six or more cycles before, which means it can no longer be answered within 7 cycles.
 Such a late WB_ACK moves to a register of its own and goes after the pass responses, so the WB_ACKs behind it in the queue keep their time.
 The register holds one: a second late WB_ACK stays at the head of the queue, and those behind it wait, until the register is free.
 Stamps are compared modulo 16, and of two stamps the one that the other does not precede by fewer than 8 cycles counts as the later, so the age order holds while two requests arrived less than 8 cycles apart.
 A bank response or WB_ACK to the set of a WB_ACK in the queue or the register waits behind it once the older responses of that bank have gone, when every such response is younger, so requests to one line are answered in arrival order.
-Only when four WB_ACKs wait for the data-bank link at once does a fifth wait in its bank's queue, and the later responses of its bank then wait behind it.
+A writeback that writes passes L only while the WB_ACK queue has a place for it after the WB_ACKs already queued, those of both W stages and, in bank 1, one that bank 0's L may add in the same cycle, so a held WB_ACK always finds a place and the banks' queues hold no response that waits for the data bank.
+A writeback without that place waits and wakes once the count allows it again.
 An entry answer waits until the last data-bank command of its entry is at the pins, while its bank's queue holds a response, which may be an older one to its line, and while a WB_ACK to its set waits in the WB_ACK queue or the late register.
 It leaves when no pass response can, after the WB_ACKs; a late WB_ACK or an entry answer that has been passed over in 15 cycles in which it could have left goes first, which bounds the time until its entry retires.
 So the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
@@ -215,6 +216,7 @@ A request that matched an entry in the cycle in which the entry retired is there
 The arbiter takes the oldest eligible request of its bank, after the bank's reservation holder, and it does not matter whether that request waits in the park store or in the ingress buffer or has not waited at all.
 A new request that finds its bank busy is staged at once when no older request is staged in that cycle, so it does not lose a cycle in the pool.
 A waiting request is therefore passed only by older requests, by the holder, and once each time it becomes eligible by a new request, which either takes the direct path to an idle bank while the waiting request is staged or was staged in the cycle before the waiting request became eligible, and each returned credit or freed entry goes to the oldest request that waits for it.
+A place in the WB_ACK queue is the exception: a writeback already past A can take it before a waiting one is looked up again.
 A request that has to wait in the ingress buffer moves to a free park place in the order of pool indices. The move returns its ingress credit and leaves its turn unchanged.
 
 Requests to one line are chained in arrival order in the request pool, which holds every request from its arrival until its pass completes, parked or not.
@@ -722,7 +724,7 @@ Two fully locked sets need 32 tracker entries, so the case cannot arise at ``TRK
 A miss is now refused the reservation while an older request of its bank is held behind it (Set reservation), and the run passes; its variant without that rule fails again.
 The variant without the reservation fails the bound check after 12 cycles: a newer hit to the locked line takes the freed entry and locks the way again before the waiting miss is looked up.
 
-The models leave out credits and the room at A, resets, parity, the second bank (with the stall across banks and the offer of a free entry) and the 16-way tree.
+The models leave out credits, the room at A, the WB_ACK room of a writing writeback, resets, parity, the second bank (with the stall across banks and the offer of a free entry) and the 16-way tree.
 The message model lets a miss take any unlocked way when no way is invalid.
 Larger sizes (3 cores with 2 lines, a park store of 3, one set of 2 ways) ran 10 to 15 minutes without an error and were cut there, so they are not proofs.
 
@@ -782,6 +784,8 @@ From here on an RTL change needs a reason from a report, a review finding or a f
      - the latency run's traffic with banks chosen at random failed on the repaired staging: a hit that waited in the staging register behind a pass held in R started in A with a younger hit of the other bank and lost the tie at the pins
    * - an arm of ``INJECT`` that acts in the cycle of an injection is taken by the next lookup
      - bench case ``inject_rearm`` failed on release 1.2: ``ARM`` read 1 after three more lookups and only one parity error was counted (design review R13)
+   * - a writeback that writes its line passes L only while the WB_ACK queue has a place for its WB_ACK and waits otherwise, so no held WB_ACK enters a bank's response queue (Bank pipeline, Park store and wake-up)
+     - bench case ``fifth_held_wb_ack`` failed on release 1.3: with four WB_ACKs waiting for the data-bank link, a fifth went into its bank's response queue and a read hit of that bank was answered 12 cycles after it arrived, and 13 cycles in the case's two variants
 
 Verification
 ------------
@@ -798,7 +802,7 @@ Each run is selected with ``test=NAME``.
    * - ``workload``
      - sustained mixed traffic over both banks with misses and back-invalidations, prints ``FIGURE req_per_kcycle N`` (at least 990) and gives the activity for power
    * - ``latency``
-     - hits of every kind answered from their pass (RD_S, RD_X, UPG, WB, EVC), unloaded, behind two writing passes of one bank, three reads of one bank at every pair of spacings from one to four cycles (``staged_hit``), while misses of other sets complete at 50% and 80% of a request per clock with the banks in turn and drawn at random, while eight fills return with hits at one per clock (``fill_answers``), and a read whose grant must not wait behind a WB_ACK held for the data-bank link (``grant_past_held_wb_ack``); hits that meet their set in the slice or a resource conflict (a held pass of their bank, more than two writes of their bank ahead by the plan's pipeline, a response credit, a late ``WR_CORE``, or a response link busy in every cycle since their response was due) are left out and counted by reason; prints ``FIGURE hit_latency_cycles N`` (at most 7)
+     - hits of every kind answered from their pass (RD_S, RD_X, UPG, WB, EVC), unloaded, behind two writing passes of one bank, three reads of one bank at every pair of spacings from one to four cycles (``staged_hit``), while misses of other sets complete at 50% and 80% of a request per clock with the banks in turn and drawn at random, while eight fills return with hits at one per clock (``fill_answers``), a read whose grant must not wait behind a WB_ACK held for the data-bank link (``grant_past_held_wb_ack``), and a read hit after five or six writing WBs while four WB_ACKs wait for the data-bank link, in three arrangements of banks (``fifth_held_wb_ack``); hits that meet their set in the slice or a resource conflict (a held pass of their bank, more than two writes of their bank ahead by the plan's pipeline, a response credit, a late ``WR_CORE``, or a response link busy in every cycle since their response was due) are left out and counted by reason; prints ``FIGURE hit_latency_cycles N`` (at most 7)
    * - ``same_set``
      - streams to one set, a core's eviction followed at once by its read of the same line, and order per set and per line
    * - ``castout``

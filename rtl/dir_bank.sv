@@ -33,6 +33,8 @@ module dir_bank
   input  logic [5:0]        free_id,
   input  logic              mem_room,
   input  logic              inv_room,
+  input  logic              wback_room,      // room for a WB_ACK that waits for its WR_CORE
+  output logic              l_writeback,     // the pass in L is a writeback
 
   // SET RESERVATION
   input  logic [TRK_ENTRIES-1:0] trk_valid,
@@ -368,6 +370,7 @@ module dir_bank
   assign op_evc = (l_req.op == OP_EVC);
   assign op_read = op_rd_s | op_rd_x | op_upg;
   assign op_bad = ~(op_read | op_wb | op_evc);
+  assign l_writeback = l_valid & op_wb;
 
   logic       d_wait;
   logic [2:0] d_cause;
@@ -395,11 +398,16 @@ module dir_bank
   logic       line_blocked;
   logic       owner_is_core;
   logic       upgrade_holder;
+  logic       need_wback;
 
   // Every opcode waits for an entry that holds its line or victim line, writebacks included.
   assign line_blocked = l_cam_line | l_cam_victim;
   assign owner_is_core = (hit_state == ST_E) & hit_has_core;
   assign upgrade_holder = op_upg & hit_has_core;
+
+  // A writeback that writes sends its WB_ACK after its WR_CORE, and that WB_ACK needs a place in the
+  // response link's WB_ACK queue, so that the later responses of the bank do not wait behind it.
+  assign need_wback = op_wb & hit & owner_is_core;
 
   always_comb begin
     d_write = 1'b0;
@@ -547,6 +555,9 @@ module dir_bank
     end
     else if (need_inv & ~inv_room) begin
       d_cause = WAIT_INV;
+    end
+    else if (need_wback & ~wback_room) begin
+      d_cause = WAIT_WBACK;
     end
     else begin
       d_wait = 1'b0;

@@ -2,7 +2,8 @@
 module dir_msg_fifo #(
   parameter int WIDTH = 40,
   parameter int DEPTH = 16,           // power of two
-  parameter int PORTS = 2             // writer 0 goes first within a cycle
+  parameter int PORTS = 2,            // writer 0 goes first within a cycle
+  parameter bit HOLDS = 1'b1          // messages can be held until the release count reaches their mark
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -88,24 +89,33 @@ module dir_msg_fifo #(
   end
 
   // HOLDS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      store_hold <= '0;
-      store_mark <= '0;
-    end
-    else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (release_count == store_mark[entry]) begin
-          store_hold[entry] <= 1'b0;
+  if (HOLDS) begin : g_holds
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        store_hold <= '0;
+        store_mark <= '0;
+      end
+      else begin
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (release_count == store_mark[entry]) begin
+            store_hold[entry] <= 1'b0;
+          end
+        end
+        for (int port = 0; port < PORTS; port++) begin
+          if (push[port]) begin
+            store_hold[slot[port]] <= push_hold[port];
+            store_mark[slot[port]] <= push_mark[port];
+          end
         end
       end
-      for (int port = 0; port < PORTS; port++) begin
-        if (push[port]) begin
-          store_hold[slot[port]] <= push_hold[port];
-          store_mark[slot[port]] <= push_mark[port];
-        end
-      end
     end
+  end
+  else begin : g_no_holds
+    logic unused_hold;
+
+    assign store_hold = '0;
+    assign store_mark = '0;
+    assign unused_hold = ^{push_hold, push_mark, release_count};
   end
 
   // POINTERS

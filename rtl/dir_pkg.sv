@@ -76,6 +76,7 @@ package dir_pkg;
   localparam logic [2:0] WAIT_INV    = 3'd4;   // no room for an invalidate
   localparam logic [2:0] WAIT_LOCKS  = 3'd5;   // every way locked, holds the bank's set reservation
   localparam logic [2:0] WAIT_RESV   = 3'd6;   // held back by a set reservation
+  localparam logic [2:0] WAIT_WBACK  = 3'd7;   // no room for a WB_ACK that waits for its WR_CORE
 
   // Vector update of a writing pass
   localparam logic [1:0] CV_ONLY_R = 2'd0;

@@ -45,6 +45,7 @@ module dir_req_in
   input  logic                       trk_free_any,
   input  logic                       mem_room,
   input  logic                       inv_room,
+  input  logic [1:0]                 wback_room,
   input  logic [1:0]                 resv_valid,
   input  logic [1:0][POOL_W-1:0]     resv_holder,
   input  logic [1:0]                 resv_freed,
@@ -355,6 +356,7 @@ module dir_req_in
           WAIT_MEM:   wake[entry] <= mem_room & inv_room;
           WAIT_LOCKS: wake[entry] <= wake[entry] | resv_freed[pool_req[entry].line[0]];
           WAIT_RESV:  wake[entry] <= wake[entry] | ~resv_valid[cause_id[entry][5]] | (resv_holder[cause_id[entry][5]] != cause_id[entry][4:0]);
+          WAIT_WBACK: wake[entry] <= wback_room[pool_req[entry].line[0]];
           default:    wake[entry] <= inv_room;
         endcase
 

@@ -25,6 +25,8 @@ module dir_rsp_out
   input  logic [1:0][1:0]       passes,        // passes of each bank between A and W that may answer
   output logic [1:0]            room,          // each bank may start a pass in A
   output logic                  tracker_room,  // the tracker may choose an answer
+  input  logic                  l_writeback,   // bank 0's pass in L is a writeback
+  output logic [1:0]            wback_room,    // a writeback of each bank in L may hold its WB_ACK
 
   // SENT ANSWERS OF THE TRACKER
   output logic [5:0]            tracker_mark,  // count the sent answers reach once the tracker's answer is out
@@ -50,7 +52,8 @@ module dir_rsp_out
   // wait for the data-bank link. It may load the pins in the cycle in which its WR_CORE loads the
   // data-bank pins. Each entry counts the responses of its bank queued ahead of it. It leaves only
   // once they have gone, and holds back the responses to its set only from then on, when every one
-  // of them is younger.
+  // of them is younger. A writeback that writes passes L only while this queue has room for its WB_ACK
+  // after every WB_ACK that can come before it, so a held WB_ACK always finds a place here.
   logic [1:0]                bank_empty;
   logic [1:0][3:0]           bank_count;
   logic [1:0]                bank_pop;
@@ -70,6 +73,14 @@ module dir_rsp_out
   assign pass_hold[1] = in_hold[1] & (dbk_sent_next != in_mark[1]);
   assign wback_push[0] = in_valid[0] & pass_hold[0] & (wback_count <= 3'(WBACK_DEPTH - 1));
   assign wback_push[1] = in_valid[1] & pass_hold[1] & ((wback_count + 3'(wback_push[0])) <= 3'(WBACK_DEPTH - 1));
+
+  // ROOM FOR HELD WB_ACKS
+  // A pass in L pushes in the next cycle, after the passes in W now, and bank 0 goes first.
+  logic [2:0] wback_claimed;
+
+  assign wback_claimed = wback_count + 3'(in_valid[0] & in_hold[0]) + 3'(in_valid[1] & in_hold[1]);
+  assign wback_room[0] = wback_claimed <= 3'(WBACK_DEPTH - 1);
+  assign wback_room[1] = (wback_claimed + 3'(l_writeback)) <= 3'(WBACK_DEPTH - 1);
 
   dir_msg_fifo #(
     .WIDTH (STAMPED_W),
@@ -144,8 +155,8 @@ module dir_rsp_out
   endfunction
 
   // PASS RESPONSES OF EACH BANK
-  // A bank's passes answer in the order in which they started. A held WB_ACK comes here only while
-  // its own queue is full, and then holds the responses behind it.
+  // A bank's passes answer in the order in which they started. No response here waits for the data
+  // bank, since every held WB_ACK goes to the WB_ACK queue.
   logic [1:0]                bank_ready;
   logic [1:0][STAMPED_W-1:0] bank_next;
   logic [1:0]                bank_send;
@@ -164,20 +175,21 @@ module dir_rsp_out
     assign bank_empty[bank] = empty;
     assign bank_count[bank] = count;
     assign bank_pop[bank] = bank_send[bank] & ~empty;
-    assign bank_ready[bank] = head_ready | (empty & bank_in & ~pass_hold[bank]);
+    assign bank_ready[bank] = head_ready | (empty & bank_in);
     assign bank_next[bank] = empty ? stamped[bank] : head;
 
     dir_msg_fifo #(
       .WIDTH (STAMPED_W),
       .DEPTH (BANK_DEPTH),
-      .PORTS (1)
+      .PORTS (1),
+      .HOLDS (1'b0)
     ) u_queue (
       .clk           (clk),
       .rst           (rst),
       .test_mode     (test_mode),
       .push          (bank_in & ~(bank_send[bank] & empty)),
       .push_data     (stamped[bank]),
-      .push_hold     (pass_hold[bank]),
+      .push_hold     (1'b0),
       .push_mark     (in_mark[bank]),
       .release_count (dbk_sent_next),
       .pop           (bank_pop[bank]),

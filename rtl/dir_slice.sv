@@ -162,6 +162,9 @@ module dir_slice
   logic                    mem_pass_room;
   logic                    mem_tracker_room;
   logic                    inv_pass_room;
+  logic [1:0]              wback_room;
+  logic [1:0]              l_writeback;     // only bank 0's goes to the response link
+  logic                    unused_writeback;
   logic                    rdmem_sent;
   logic [5:0]              rdmem_sent_id;
   logic                    write_sent;
@@ -248,6 +251,7 @@ module dir_slice
     .trk_free_any   (trk_free_any),
     .mem_room       (mem_pass_room),
     .inv_room       (inv_pass_room),
+    .wback_room     (wback_room),
     .resv_valid     (resv_valid),
     .resv_holder    (resv_holder),
     .resv_freed     (resv_freed),
@@ -317,6 +321,8 @@ module dir_slice
     .free_id        (free_id[0]),
     .mem_room       (mem_pass_room),
     .inv_room       (inv_pass_room),
+    .wback_room     (wback_room[0]),
+    .l_writeback    (l_writeback[0]),
     .trk_valid      (trk_valid),
     .other_stalled  (resv_stalled[1]),
     .other_holder   (resv_holder[1]),
@@ -387,6 +393,8 @@ module dir_slice
     .free_id        (free_id[1]),
     .mem_room       (mem_pass_room),
     .inv_room       (inv_pass_room),
+    .wback_room     (wback_room[1]),
+    .l_writeback    (l_writeback[1]),
     .trk_valid      (trk_valid),
     .other_stalled  (resv_stalled[0]),
     .other_holder   (resv_holder[0]),
@@ -499,6 +507,8 @@ module dir_slice
   );
 
   // LINKS
+  assign unused_writeback = l_writeback[1];
+
   dir_rsp_out u_rsp_out (
     .clk        (clk),
     .rst        (core_rst),
@@ -517,6 +527,8 @@ module dir_slice
     .passes     (passes_rsp),
     .room       (rsp_bank_room),
     .tracker_room (rsp_tracker_room),
+    .l_writeback  (l_writeback[0]),
+    .wback_room   (wback_room),
     .tracker_mark (rsp_mark),
     .sent_count (rsp_sent_count)
   );
