@@ -67,7 +67,7 @@ set place_density 0.65
 set max_slew 320                      ;# ps, the library's limit
 set register_slew_share 0.8           ;# of it, above which a register is upsized before repair
 set register_upsize_pattern {*g_group*} ;# the way groups' registered words, in their channels
-set junction_density 30               ;# percent, around the LRU macros where the arms meet the column
+set junction_density 20               ;# percent, around the LRU macros where the arms meet the column
 set junction_reach 8.0                ;# um beyond the gap on either side of an LRU macro
 set keepout_ring 4.0                  ;# um around the monitor keep-out
 set keepout_ring_density 30           ;# percent in that ring
