@@ -505,7 +505,7 @@ Cycle counts are those of the runs that pass, because a failing run stops before
    * - T5
      - a fifth held WB_ACK while four wait
      - Not reached in 3.53 million monitored cycles: no held WB_ACK entered a bank queue and the WB_ACK queue never held four. It needs five WB_ACKs held at once, that is WB passes of both banks in about five consecutive cycles while five or more commands are ahead in the data-bank queue. Such traffic was not built.
-     - note, open
+     - note, repaired in release 1.4 (U1)
      - the review's monitor
    * - T6
      - a WB_ACK released in time behind a late one in the WB_ACK queue
@@ -613,8 +613,8 @@ The monitors checked in every dispatch that the stamp equals the request's arriv
      - the review's monitor
    * - T24
      - a fifth held WB_ACK while four wait (T5)
-     - Not reached in 2.58 million monitored cycles.
-     - note, open
+     - Not reached in 2.58 million monitored cycles. Release 1.4 repairs it (U1, U2).
+     - note, repaired in release 1.4
      - the review's monitor
    * - T25
      - the comment on the pass clock
@@ -626,3 +626,79 @@ The monitors checked in every dispatch that the stamp equals the request's arriv
      - It did not say that an entry answer also waits for a WB_ACK of its set in the WB_ACK queue or the late register, that a hit waits for a late WB_ACK of its set, or T20 and T22. The text now says each.
      - repaired
      - reading
+
+Review of the release 1.4 repair
+--------------------------------
+
+Release 1.4 changes the RTL after the freeze to repair one defect: a fifth WB_ACK held for its ``WR_CORE`` while four waited went into its bank's response queue, and the later responses of that bank, hit grants included, then waited for the data-bank link.
+A writeback that writes its line now waits in L until the WB_ACK queue has a place for its WB_ACK.
+The requirements, the plan, the interface specification and the change against release 1.3 were given to a reviewer who had not written it.
+The review read the change and ran the testbench as committed before the case ``fifth_held_wb_ack``, on the repaired RTL and on release 1.3: random seeds 1 to 200 at 24 entries (1.36 million cycles) and 1 to 100 at 40 entries (0.68 million cycles), the latency run on seeds 1 to 40 at both sizes, and the eight other directed runs at both sizes, 396 runs on each.
+The two releases gave the same output in every run, and every run passed except random seeds 55 and 171 at 24 entries and seed 7 at 40, which fail the LRU-tree check on both (T18).
+Because no bench run reached the new wait, the review also wrote a temporary directed case of its own (eight returning fills, three hits, 6 to 16 writebacks over both banks and three more hits, in 60 settings at each size) and ran it on both releases and on three planted faults of the room count.
+Temporary monitors counted held WB_ACKs put into a bank queue, lookups that waited for a WB_ACK place and their longest wait, cycles with four WB_ACKs queued, and the other events named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - U1
+     - a held WB_ACK that still finds the WB_ACK queue full
+     - Only the W stages push, and a pass in W is the pass that L let through in the cycle before, with the same condition. The next cycle's count is at most the queued WB_ACKs and those of this cycle's W stages; bank 0 pushes first, and bank 1 also counts a writeback in bank 0's L. A WB whose ``WR_CORE`` reaches the pins in its W cycle is counted though it goes straight to its bank (13,633 in the random runs at 24 entries). No held WB_ACK entered a bank queue in 792 bench runs and 120 runs of the review's case. Without the W stages in the count the monitor fired in 40 of 60 runs of that case, all failing on a WB_ACK before its ``WR_CORE``; without bank 0's L it fired in 1; with a queue of one place in 18 of 26 bench runs.
+     - holds
+     - argument, the review's monitor and planted faults
+   * - U2
+     - the bench's reach of the new wait
+     - No committed run waited for a WB_ACK place, and release 1.3 never let a writing WB pass with the queue full by the new count: the queue held four WB_ACKs in 332 cycles of the random runs, never with a writing WB in L. The review's case reached the fifth held WB_ACK on release 1.3, whose hits then took up to 17 cycles, against 8 with the repair.
+     - fault, repaired
+     - the bench case ``fifth_held_wb_ack`` (``test=latency``), which fails on release 1.3
+   * - U3
+     - a writeback that never gets a place
+     - The wake follows the room of the writeback's bank, and no wake came late. The data-bank link drains one command a cycle, so the held WB_ACKs leave and the room returns. The longest wait in the review's case was 23 cycles, with at most 3 lookups. No bound is given: a woken writeback can lose the place to newer writebacks already past A, and bank 0 goes first (37 waits in bank 1 came only from a writeback in bank 0's L).
+     - note
+     - the review's case; the plan and interface now say that a WB_ACK place may go to a newer writeback
+   * - U4
+     - per-line order behind a waiting writeback
+     - A later request to the line depends on the writeback until the writeback leaves W without waiting, so it stays behind. A cast-out of the line while the writeback waits makes it a stale writeback; this was not reached.
+     - holds
+     - argument, the bench's per-line order checks
+   * - U5
+     - the set reservation
+     - A writeback is never the reservation holder and is never held back by a reservation, so the holder never waits for a WB_ACK place, and the stalled mark needs no new cause.
+     - holds
+     - argument; 0 in the review's monitor
+   * - U6
+     - parity injection into a waiting writeback
+     - An injection acts on the next lookup, one whose request then waits included, and is counted once, as for the other causes. No run injected into a writeback that waited for a place.
+     - holds
+     - argument only
+   * - U7
+     - a core reset while a writeback waits
+     - The pool, its causes and wakes, the WB_ACK queue and both banks reset with the core. The core-reset runs pass at both sizes, but none had such a writeback waiting at the reset.
+     - note
+     - argument, ``test=core_reset``
+   * - U8
+     - hit latency and throughput
+     - The latency figure is 7 in all 80 latency runs, and the workload gives 994 requests per 1000 cycles at 24 entries and 993 at 40, as on release 1.3. In the review's case the worst hit took 15 cycles, behind lookups of older waiting writebacks and their writing passes in its bank, which the limit counts as writes ahead of it. A writeback that waited comes back with an old stamp, so its WB_ACK is late, and cycles in which a late WB_ACK held the queue's head rose from 31 to 45.
+     - holds, note
+     - the latency and workload runs; the review's traced run
+   * - U9
+     - stamps of writebacks that waited
+     - A writeback can now wait over 16 cycles (23 seen), so its stamp can wrap and look young. The age order holds only within 8 cycles (T22), and this makes that limit reachable for writebacks.
+     - note
+     - argument
+   * - U10
+     - the text of the plan, the interface and the README
+     - The interface's first wording counted only the queued WB_ACKs, and said that other responses never wait for the data-bank link, against the same-set rule. The README and T24 still named the fifth WB_ACK as open, and the README a surviving mutant in the bank queue's release mark, which no longer exists. The plan lacked its RTL-freeze row. Each now follows the repair.
+     - repaired
+     - reading
+   * - U11
+     - earlier failures
+     - The LRU-tree check fails on random seeds 55 and 171 at 24 entries and 7 at 40 on both releases (T18), and the planted fault ``arrival_no_dependency`` applies only with fuzz.
+     - note
+     - the review's random runs
