@@ -91,6 +91,22 @@ foreach candidate [lrange [lsort -integer -index 0 [lsort -index 1 $candidates]]
 puts "slew: $unbuffered of $tries buffers on the fewest loads removed on routed wires"
 
 repair_routed_timing -hold_margin $routed_hold_margin -setup_margin 0 -extract_args $extraction
+
+# LIMITS WITH MARGIN
+# Sign-off's extraction gives the long pin wires about 5% more slew than the flow's, and a net repaired to
+# the limit here ended 2 ps over it there. The last repair keeps a tenth of each slew and load limit in
+# hand, as the ECO revision does, and only its new and resized cells are legalized and routed.
+set limit_margin 10                   ;# percent
+extract_parasitics {*}$extraction
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin -match_cell_footprint
+detailed_placement
+global_route -end_incremental
+lassign $signal_layers bottom top
+detailed_route -output_drc $report_dir/drc_limits.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+extract_parasitics {*}$extraction
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 filler_placement $fill_cells
 connect_supplies
 check_placement
