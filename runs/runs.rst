@@ -58,4 +58,10 @@ first late register, junctions 30%   route   -         -         -          n/r 
 final RTL, junctions 20%             final   +4.7      0         n/r        0          0    n/r         ``release_1_3.rst``
 release 1.3, flow from empty         final   +27.2     0         +8.5       0          0    n/r         ``release_1_3.rst``
 same layout, release 1.3 (sign-off)  final   +40.1     0         +7.7       0          0    34,565      ``release_1_3.rst``
+release 1.4 RTL, junctions 30%       route   -         -         -          0          56   n/r         ``release_1_4.rst``
+the same, off-track wires            route   -         -         -          0          56   n/r         ``release_1_4.rst``
+the same, junctions 20%              final   +20.5     0         +8.3       0          0    n/r         ``release_1_4.rst``
+same layout (sign-off slack)         final   +44.1     0         +7.6       0          0    n/r         ``release_1_4.rst``
+release 1.4, limits with margin      final   +20.5     0         +8.3       0          0    n/r         ``release_1_4.rst``
+same layout, release 1.4 (sign-off)  final   +44.1     0         +7.6       0          0    34,438      ``release_1_4.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
