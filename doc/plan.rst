@@ -150,8 +150,13 @@ Stamps are compared modulo 16, and of two stamps the one that the other does not
 A bank response or WB_ACK to the set of a WB_ACK in the queue or the register waits behind it once the older responses of that bank have gone, when every such response is younger, so requests to one line are answered in arrival order.
 A writeback that writes passes L only while the WB_ACK queue has a place for it after the WB_ACKs already queued, those of both W stages and, in bank 1, one that bank 0's L may add in the same cycle, so a held WB_ACK always finds a place and the banks' queues hold no response that waits for the data bank.
 A writeback without that place waits and wakes once the count allows it again.
-An entry answer waits until the last data-bank command of its entry is at the pins, while its bank's queue holds a response, which may be an older one to its line, and while a WB_ACK to its set waits in the WB_ACK queue or the late register.
-It leaves when no pass response can, after the WB_ACKs; a late WB_ACK or an entry answer that has been passed over in 15 cycles in which it could have left goes first, which bounds the time until its entry retires.
+An entry answer waits until the last data-bank command of its entry is at the pins.
+In the cycle in which it becomes the head of the answer queue, it notes the responses queued ahead of it: those of its bank's queue, the WB_ACKs in the WB_ACK queue and a WB_ACK in the late register.
+It waits until those of its bank's queue have gone and until those of the WB_ACKs that are to its set have gone, since an older response to its line must leave first, but responses queued after that cycle do not hold it.
+It leaves when no pass response and no WB_ACK can.
+A late WB_ACK that has been passed over in 15 cycles in which it could have left goes first.
+An entry answer that has been passed over in 15 such cycles goes first once its bank's queue is empty, or in a cycle that follows one in which the slice held no response credit, and one passed over in 63 such cycles goes first in any cycle.
+So an entry answer waits for the responses it noted, at most the 8 of its bank and 5 WB_ACKs, for the older responses of the other bank that go before them by age, and then for at most 63 cycles in which it could have left, or 15 when the link is short of credits, which bounds the time until its entry retires.
 So the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
 A bank starts a pass in A only while its queue has room for its passes already past A and one more, and the tracker chooses an answer only while the answer queue has room for it.
 
@@ -615,6 +620,8 @@ The request is captured in the cycle it arrives, and the response leaves in the 
 Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
 A hit that arrives while its bank is busy waits in the staging register and enters A as soon as the bank is free, so it loses no cycle beyond those holds.
 The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers, the one whose request arrived first goes first, and a pass response waits for a WB_ACK held for the data-bank link, or for a late one, only if it is to that WB_ACK's set.
+An entry answer takes the cycle of a pass response in three cases only, each after it has been passed over in cycles in which it could have left: after 15 such cycles while its bank's queue is empty, when the response it displaces is one of the other bank or one of its own bank that arrives in that cycle; after 15 in a cycle that follows one without a response credit, when the pass responses are already waiting for credits; and after 63 in any cycle.
+The responses that were ready in that cycle go a cycle later, and older responses that become ready meanwhile still go before them, so such a hit can lose more than one cycle. The bench leaves a hit that met the pins busy in every cycle from its due cycle out of the latency figure.
 With the banks drawn at random a bank can get more than one request in two cycles, so a hit can find more than two writing passes ahead, and the two banks' responses can meet at the pins. Both are conflicts for a bank or for the response link.
 
 The bench's latency run gives 7 cycles as its figure on seed 1: 5 unloaded, 7 behind two writing passes, at most 7 for three reads of one bank at every pair of spacings from one to four cycles, 7 for 527 and 809 hits among misses of other sets at 50% and 80% of a request per clock with the banks in turn, 7 for 487 and 393 hits with the banks drawn at random, and 7 for 36 hits while eight fills return.
@@ -786,6 +793,8 @@ From here on an RTL change needs a reason from a report, a review finding or a f
      - bench case ``inject_rearm`` failed on release 1.2: ``ARM`` read 1 after three more lookups and only one parity error was counted (design review R13)
    * - a writeback that writes its line passes L only while the WB_ACK queue has a place for its WB_ACK and waits otherwise, so no held WB_ACK enters a bank's response queue (Bank pipeline, Park store and wake-up)
      - bench case ``fifth_held_wb_ack`` failed on release 1.3: with four WB_ACKs waiting for the data-bank link, a fifth went into its bank's response queue and a read hit of that bank was answered 12 cycles after it arrived, and 13 cycles in the case's two variants
+   * - an entry answer waits only for the responses queued ahead of it when it became the head of the answer queue, and goes first after 15 passed-over cycles when the link is short of credits or its bank's queue is empty, and after 63 in any cycle (Bank pipeline, Hit latency)
+     - bench case ``fill_grant_past_hit_stream`` failed on release 1.4: with response credits returned one at a time, a fill grant of bank 0 left 559 cycles after its ``FILL``, behind 93 responses of read hits of the same bank that arrived after it and only once their stream had stopped, because it could leave only in a cycle in which its bank's queue was empty
 
 Verification
 ------------

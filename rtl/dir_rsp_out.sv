@@ -37,6 +37,7 @@ module dir_rsp_out
   localparam int WBACK_DEPTH = 4;
   localparam int ANSWER_DEPTH = 8;
   localparam int LATE_WAIT = 15;
+  localparam int ANSWER_LIMIT = 63;
   localparam int LATE_AGE = 6;
   localparam int STAMPED_W = RSP_W + 4;
 
@@ -54,9 +55,9 @@ module dir_rsp_out
   // once they have gone, and holds back the responses to its set only from then on, when every one
   // of them is younger. A writeback that writes passes L only while this queue has room for its WB_ACK
   // after every WB_ACK that can come before it, so a held WB_ACK always finds a place here.
-  logic [1:0]                bank_empty;
   logic [1:0][3:0]           bank_count;
   logic [1:0]                bank_pop;
+  logic [1:0]                bank_push;
   logic [1:0]                pass_hold;
   logic [1:0]                wback_push;
   logic [1:0][STAMPED_W-1:0] stamped;
@@ -171,8 +172,8 @@ module dir_rsp_out
     logic [BANK_DEPTH-1:0][STAMPED_W-1:0] unused_stored;
 
     assign bank_in = in_valid[bank] & ~wback_push[bank];
+    assign bank_push[bank] = bank_in & ~(bank_send[bank] & empty);
     assign empty = count == 4'd0;
-    assign bank_empty[bank] = empty;
     assign bank_count[bank] = count;
     assign bank_pop[bank] = bank_send[bank] & ~empty;
     assign bank_ready[bank] = head_ready | (empty & bank_in);
@@ -187,7 +188,7 @@ module dir_rsp_out
       .clk           (clk),
       .rst           (rst),
       .test_mode     (test_mode),
-      .push          (bank_in & ~(bank_send[bank] & empty)),
+      .push          (bank_push[bank]),
       .push_data     (stamped[bank]),
       .push_hold     (1'b0),
       .push_mark     (in_mark[bank]),
@@ -252,9 +253,11 @@ module dir_rsp_out
   // younger hit of the other bank. A WB_ACK released
   // too late to answer in 7 cycles, having waited for the data-bank link, moves from the head of its
   // queue to a register of its own, so that the WB_ACKs behind it keep their time, and goes after the
-  // responses of passes. An entry answer goes after both. Each of these goes at the latest once passed
-  // over in LATE_WAIT cycles in which it could have left, which bounds its wait. An entry answer also
-  // waits while its bank's queue holds a response, which may be an older one to its line.
+  // responses of passes. Each of these goes at the latest once passed over in LATE_WAIT cycles in
+  // which it could have left. An entry answer goes after all of them. Passed over in LATE_WAIT cycles,
+  // it goes first once its bank's queue is empty or in a cycle that follows one without a response
+  // credit, when the pass responses are late anyway. Passed over in ANSWER_LIMIT cycles it goes first
+  // in any cycle, which bounds its wait while hits keep the link busy.
   logic [4:0] credits;
   logic       can_send;
   logic [3:0] stamp_0;
@@ -277,8 +280,9 @@ module dir_rsp_out
   logic       answer_any;
   logic       answer_turn;
   logic       wback_turn;
-  logic [3:0] answer_wait;
+  logic [5:0] answer_wait;
   logic [3:0] wback_wait;
+  logic       credit_short;                 // no response credit in the last cycle
 
   assign stamp_0 = bank_next[0][STAMPED_W-1:RSP_W];
   assign stamp_1 = bank_next[1][STAMPED_W-1:RSP_W];
@@ -329,6 +333,67 @@ module dir_rsp_out
     return distance < 4'd8;
   endfunction
 
+  // RESPONSES AHEAD OF THE ANSWER
+  // The answer at the head waits only for the responses that were queued when it became the head:
+  // those of its bank's queue, the WB_ACKs to its set and a late WB_ACK to its set. Newer responses
+  // do not renew its wait. In its first cycle at the head it waits for everything queued.
+  logic                   answer_present;
+  logic                   answer_known;
+  logic [3:0]             answer_ahead;
+  logic [WBACK_DEPTH-1:0] answer_wbacks;
+  logic                   answer_late;
+  logic                   answer_bank;
+  logic [3:0]             ahead_now;
+  logic [WBACK_DEPTH-1:0] wbacks_now;
+  logic                   late_now;
+  logic [WBACK_DEPTH-1:0] wback_popped;
+  logic [WBACK_DEPTH-1:0] wback_pushed;
+
+  assign answer_present = (answer_count != 4'd0) | in_valid[2];
+  assign answer_bank = answer_next[0];
+  assign ahead_now = answer_known ? answer_ahead : bank_count[answer_bank];
+  assign wbacks_now = answer_known ? answer_wbacks : wback_occupied;
+  assign late_now = answer_known ? answer_late : late_valid;
+
+  always_comb begin
+    wback_popped = '0;
+    wback_pushed = '0;
+    wback_popped[wback_read] = wback_pop;
+    wback_pushed[wback_write] = wback_push[0] | wback_push[1];
+    wback_pushed[wback_write + 2'd1] = wback_push[0] & wback_push[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_known <= 1'b0;
+    end
+    else begin
+      answer_known <= answer_present & ~answer_send;
+    end
+  end
+
+  logic answer_clk;
+
+  dir_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_present),
+    .test_enable (test_mode),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!answer_known) begin
+      answer_ahead <= bank_count[answer_bank] + 4'(bank_push[answer_bank]) - 4'(bank_pop[answer_bank]);
+      answer_wbacks <= (wback_occupied & ~wback_popped) | wback_pushed;
+      answer_late <= (late_valid & ~late_send) | late_take;
+    end
+    else begin
+      answer_ahead <= answer_ahead - 4'(bank_pop[answer_bank] & (answer_ahead != 4'd0));
+      answer_wbacks <= answer_wbacks & ~wback_popped;
+      answer_late <= (answer_late & ~late_send) | (late_take & answer_wbacks[wback_read]);
+    end
+  end
+
   assign bank_clear[0] = bank_ready[0] & ~wback_set(bank_next[0][8:0], wback_clear, wback_stored) & ~late_set_bank[0];
   assign bank_clear[1] = bank_ready[1] & ~wback_set(bank_next[1][8:0], wback_clear, wback_stored) & ~late_set_bank[1];
   assign bank_any = |bank_clear;
@@ -338,9 +403,11 @@ module dir_rsp_out
   assign bank_1_first = bank_clear[1] & ~wback_first & ~bank_0_first;
 
   assign can_send = credits != 5'd0;
-  assign answer_any = (answer_ready | answer_bypass_ready) & bank_empty[answer_next[0]] &
-                      ~wback_set(answer_next[8:0], wback_occupied, wback_stored) & ~late_set_answer;
-  assign answer_turn = answer_any & (~(bank_any | wback_on_time | late_valid) | (answer_wait == 4'(LATE_WAIT)));
+  assign answer_any = (answer_ready | answer_bypass_ready) & (ahead_now == 4'd0) &
+                      ~wback_set(answer_next[8:0], wbacks_now, wback_stored) & ~(late_now & late_set_answer);
+  assign answer_turn = answer_any & (~(bank_any | wback_on_time | late_valid) |
+                                     ((answer_wait >= 6'(LATE_WAIT)) & (credit_short | (bank_count[answer_bank] == 4'd0))) |
+                                     (answer_wait == 6'(ANSWER_LIMIT)));
   assign wback_turn = wback_on_time & ~answer_turn & (wback_first | ~bank_any | (wback_wait == 4'(LATE_WAIT)));
   assign late_turn = late_valid & ~answer_turn & ~wback_turn & (~bank_any | (late_wait == 4'(LATE_WAIT)));
   assign answer_send = can_send & answer_turn;
@@ -357,10 +424,10 @@ module dir_rsp_out
     end
     else begin
       if (answer_send) begin
-        answer_wait <= 4'd0;
+        answer_wait <= 6'd0;
       end
-      else if (answer_any & can_send & (answer_wait != 4'(LATE_WAIT))) begin
-        answer_wait <= answer_wait + 4'd1;
+      else if (answer_any & can_send & (answer_wait != 6'(ANSWER_LIMIT))) begin
+        answer_wait <= answer_wait + 6'd1;
       end
       if (wback_pop) begin
         wback_wait <= 4'd0;
@@ -427,9 +494,11 @@ module dir_rsp_out
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 5'd0;
+      credit_short <= 1'b0;
     end
     else begin
       credits <= credits + 5'(credit_q) - 5'(rsp_load);
+      credit_short <= ~can_send;
     end
   end
 

@@ -164,6 +164,10 @@ fails = "bench:run/test=same_set"
 patch = "tests/faults/csr_phase_inverted.patch"
 fails = "bench:run/test=ctrl_reset"
 
+[[fault]]
+patch = "tests/faults/answer_waits_for_empty_bank.patch"
+fails = "bench:run/test=latency"
+
 # AREA AND POWER OF RELEASE 1.1
 # Placed standard cells without taps and fillers, their area, and their power at TT on the sustained
 # workload (the memories' fixed figure taken off), against release 1.0's 82,568 cells, 12,350 um2 and
