@@ -702,3 +702,90 @@ Temporary monitors counted held WB_ACKs put into a bank queue, lookups that wait
      - The LRU-tree check fails on random seeds 55 and 171 at 24 entries and 7 at 40 on both releases (T18), and the planted fault ``arrival_no_dependency`` applies only with fuzz.
      - note
      - the review's random runs
+
+Review of the release 1.5 repair
+--------------------------------
+
+Release 1.5 changes the RTL after the freeze to repair one defect of the response link: on release 1.4 an entry answer could leave only in a cycle in which its bank's queue of pass responses was empty, so with response credits returned one at a time and read hits of its bank arriving faster than the link drained, a fill's grant waited until the hit stream stopped.
+An entry answer now notes, in its first cycle at the head of the answer queue, the responses of its bank, the WB_ACKs and a late WB_ACK queued ahead of it, and waits only for those (the WB_ACKs only when to its set). Its passed-over count runs to 63, and it goes first after 15 passed-over cycles when its bank's queue is empty or the cycle before held no response credit, and after 63 in any cycle.
+The requirements, the plan (Bank pipeline, Hit latency, RTL freeze), the interface specification (Order) and the change against release 1.4 were given to a reviewer who had not written it, with the testbench of release 1.4, which the change leaves as it was.
+The review ran that testbench with temporary monitors in the response link on release 1.5 and on release 1.4: random seeds 1 to 200 at 24 entries (1.36 million cycles) and 1 to 100 at 40 entries (0.68 million cycles), the latency run on seeds 1 to 40 at both sizes, and the eight other directed runs at both sizes, 396 runs on each release. Every run passed except random seeds 55 and 171 at 24 entries and seed 7 at 40 on release 1.4, which fail the LRU-tree check (T18).
+On release 1.5 it also ran random seeds 201 to 500 at 24 entries and 101 to 250 at 40 (3.07 million cycles), repeated the random and latency runs at 24 entries on both releases with further counters, and wrote three temporary directed cases of its own: a fill grant behind a stream of read hits of its bank on slow response credits (the defect), the same stream with a core reset and a control reset while an answer waits, and an EVC whose WB_ACK waits in its bank's queue while an entry answers a later RD_X of the line.
+It also ran copies with the answer clock gate forced on and with four planted faults of the new wait. In all about 2,400 runs and 19 million cycles.
+The monitors checked at every answer sent that no response of its bank queued before it became the head, and no WB_ACK to its set queued before then, was still waiting, and counted the events named below.
+Synthesis, timing, equivalence, mutants, the scan and four-state simulations and the sign-off command were not run on release 1.5, and the bench case that the plan's RTL-freeze row names was not run, because the testbench given does not contain it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 45 8 24
+
+   * - id
+     - case
+     - result
+     - verdict
+     - covered by
+   * - V1
+     - the defect: a fill grant behind a stream of read hits of its bank on slow credits
+     - In the review's case, core 0 holds 64 lines of bank 0 shared, 31 cores read and evict them as fast as the link allows, and a RD_S of core 31 misses in bank 0 while the mesh stop returns one response credit in six cycles. On release 1.4 the grant did not leave during the 5,000-cycle stream (833 responses left meanwhile) and left 5,189 cycles after its request, once the stream stopped (5,102 with one credit in three cycles). On release 1.5 it left 353 cycles after its request (176 with one credit in three), with 22 responses ahead of it once its ``FILL`` was out: the 7 of its bank that it had noted and 15 passed-over cycles, after which it took the first credit that followed a cycle without one. The same at 40 entries.
+     - fault, repaired
+     - the review's case, both releases and both sizes
+   * - V2
+     - order to one line: the answer's first cycle at the head, the head changing after a send, a push into the answer queue as the head leaves
+     - An older response to the answer's line is queued before the answer exists: a later request to the line is looked up only after the older pass has left W, and its entry answers only after it is allocated. In its first cycle the answer uses the live counts, and what it notes includes the pushes of that cycle. No answer left ahead of a response of its bank or a WB_ACK to its set that was queued before it became the head. In the random runs at 24 entries the head changed in the cycle after a send 133,456 times, an answer was pushed as the head left 34,072 times, and an answer became the head with a WB_ACK to its set queued 897 times. In the review's EVC case an entry's ``GNT_M`` became the head 6 times in each of three settings with the EVC's WB_ACK to its line in its bank's queue, and left after it on both releases.
+     - holds
+     - argument, the review's monitor and EVC case, the bench's per-line order checks
+   * - V3
+     - order to one line: a WB_ACK moving to the late register, both WB_ACK pushes in one cycle, slot pointer wrap
+     - A noted WB_ACK that moves to the late register is followed there, in the first cycle and later (103 times each at 24 entries in the random runs, all to the answer's set), and two pushes in the answer's first cycle are both noted (10 random, 56 latency). The slot pointers are two bits on a queue of four, so they wrap with the queue's own. A planted fault that stops following the moved WB_ACK passed all 200 random seeds with the monitor clean, because an answer passes a late WB_ACK only through the 15 and 63 turns, and that never came with one to its set in the register.
+     - holds, note
+     - argument; the moved WB_ACK's path is not exercised
+   * - V4
+     - the bench's reach of the new order rule
+     - No bench run put an older response to the answer's line in a queue (0 in all runs), so the per-line order checks cannot fail on this rule. Planted faults that ignore the noted responses of the answer's bank, or the WB_ACKs to its set, passed all 40 random seeds without the review's monitor. With it they failed 2 and 22 of 46 runs, and a fault that reads only the noted values, never the live counts of the first cycle, hung all 46.
+     - note, open
+     - the review's monitor and planted faults
+   * - V5
+     - a hold of the head answer renewed by newer responses
+     - The noted count of its bank only falls, on pops of that bank, and the noted WB_ACK slots only clear, so newer responses do not renew a wait. Each noted response leaves by the link's own turns, which are bounded. The credit turn fired 49 times in the random runs at 24 entries and 13 at 40. The 63 turn fired in no bench run (the longest passed-over count was 29) but did in the review's case with both banks streaming after a credit hold: the answer left in the cycle after its 63rd passed-over cycle, 95 times in 45 runs.
+     - holds
+     - argument, the review's monitor and stream case
+   * - V6
+     - the bound stated in the plan and the interface
+     - The plan says that an answer leaves after at most the 8 responses of its bank, the 5 WB_ACKs queued ahead of it and 63 cycles in which it could have left. While its noted responses drain, the other bank's responses that are older by stamp, and WB_ACKs of other sets, also go first, and they count neither way. Stamps order only within 8 cycles (T22), so after a credit hold the other bank wins about half the turns. In the review's stream case with both banks (seed 2, credits held for 50 cycles) a ``GNT_S`` of bank 0 to core 3 saw 15 responses leave after its ``FILL`` before it could leave, with 6 of its bank noted and no WB_ACK of its set, then 63 more: 78 against the stated 76. The RTL also notes a response pushed in the answer's first cycle, which the interface's wording leaves out. The plan's statement that a late WB_ACK passed over 15 times goes first does not hold against an entry answer's or an on-time WB_ACK's turn, which come first in the choice; that was not reached.
+     - fault, repaired
+     - the review's stream case and monitor; the plan now counts the other bank's responses and the WB_ACKs that go first, says that a late WB_ACK goes before the pass responses, and the interface names the responses queued in the answer's first cycle
+   * - V7
+     - the record of the repair
+     - The plan's RTL-freeze row names the bench case ``fill_grant_past_hit_stream``, which the testbench given does not contain, and gives the number of hits as NNNN. No committed test fails on release 1.4.
+     - fault, repaired
+     - the bench case ``fill_grant_past_hit_stream`` (``test=latency``), which fails on release 1.4 (``GNT_S`` 559 cycles after its ``FILL``, 93 responses first) and passes on release 1.5 (139 cycles, 23); the row gives those figures
+   * - V8
+     - hit latency and throughput
+     - The latency figure is 7 in all 80 latency runs on both releases, and the left-out counts differ only where traffic diverges. Release 1.5 lets answers go first more often: in the latency runs at 24 entries 30 answers left by the 15 turn (7 on release 1.4), 28 with a pass response ready, and 13 hits over the limit had such an answer in the cycles after their response was due (3 on release 1.4). All were left out as behind a busy response link, 617 in all against 569. The credit and 63 turns did not fire in the latency runs. The workload gives 994 requests per 1000 cycles at 24 entries on both releases, and 995 at 40 against 993.
+     - holds, note
+     - the latency and workload runs, the review's monitor
+   * - V9
+     - the Hit latency text
+     - The text says that after 15 cycles with its bank's queue empty an answer displaces a response of the other bank, and that a hit loses at most one cycle for each answer that goes first. On latency seed 4, in cycle 12,263 of the random-bank traffic at 80%, a ``GNT_S`` of bank 0 took the cycle of core 9's EVC, also of bank 0, whose response had come from W to the empty queue (8 of the 30 answers of V8 displaced their own bank). In the next cycle an older response of bank 1 arrived and went first by age, so the EVC took 8 cycles where it would have taken 6. Release 1.4 does the same in this run. The credit turn can also take a credit from a response that was not waiting for one, when the cycle before held no credit and nothing was queued.
+     - fault, repaired
+     - the latency run on seed 4 with the review's monitor; the Hit latency text now names a displaced response of the answer's own bank, says that a hit can lose more than one cycle, and that the credit turn displaces any response
+   * - V10
+     - the seed-1 figures in the Hit latency text
+     - The text gives 527, 809, 487 and 393 timed hits for the four traffic cases, and 153, 181, 31 and 7 left out at 80% with the banks at random. The testbench given prints 503, 801, 498 and 549, and 184, 41, 12 and 4, on both releases, so the figures predate this change.
+     - note, repaired
+     - ``test=latency`` seed 1; the plan now gives the figures of release 1.5's bench on seed 1
+   * - V11
+     - core reset and control reset while an answer waits
+     - A core reset that came with an answer at the head (noted, 7 passed-over cycles) cleared the answer queue, the noted state, the passed-over count and the credit flag, and the next stream's grant left 332 cycles after its request. The noted counts have no reset, and they are read only after a cycle that wrote them. A control reset leaves the response link alone: the waiting answer went on from 10 to 12 passed-over cycles and left. ``test=core_reset`` and ``test=ctrl_reset`` pass at both sizes.
+     - holds
+     - the review's reset case at both sizes, ``test=core_reset``, ``test=ctrl_reset``
+   * - V12
+     - the new clock gate and ``test_mode``
+     - The gate is enabled while an answer is queued or offered, and an answer that stays at the head stays present, so every read of the noted values follows a capture. A copy with the gate forced on gave the same output in 46 runs (random seeds 1 to 40, latency seeds 1 to 5, the stream case). ``test_mode`` only forces the clock gates, and the bench holds it low. The timing of the gate's enable, which includes the tracker's choice of an answer in the same cycle, and the scan shift through the new flip-flops were not checked.
+     - holds, note
+     - the review's ungated copy; timing and scan not run
+   * - V13
+     - random runs and the LRU-tree check
+     - Release 1.5 passes random seeds 55 and 171 at 24 entries and 7 at 40, which fail the LRU-tree check on release 1.4, but fails that check on seeds 331 and 379 at 24 entries, as release 1.4 does in the same cycles. The change moves timing and does not touch the cause.
+     - note, open
+     - the review's random runs (T18)

@@ -379,7 +379,7 @@ Order
 * Data-bank commands leave in the order in which they are issued, a pass's command in its W stage and an entry's command at its step. A command of a pass therefore goes before every command of a later pass of the same set and of the entry that such a pass allocates, so a hit's ``RD_CORE`` reads its way before a later ``FILL`` or ``WR_CORE`` changes it. Every data-bank command of an entry is sent before the entry retires.
 * An answer of a tracker entry leaves ``rsp_`` no earlier than the cycle after the last data-bank command of the entry leaves ``dbk_cmd_``. A WB_ACK leaves ``rsp_`` no earlier than the cycle in which its pass's ``WR_CORE`` leaves ``dbk_cmd_``. A grant sent from a pass (a plain hit) can leave before its ``RD_CORE``.
 * A response of a later pass does not wait for a WB_ACK that waits for its ``WR_CORE``, unless it is to the same set. A WB_ACK whose request arrived six or more cycles before goes after the pass responses, and while one such WB_ACK waits, a second one and the WB_ACKs behind it wait for it.
-* A response sent from a pass (the grant of a plain hit, or a WB_ACK) that can leave goes before the answers of tracker entries. An entry answer waits for the responses that were queued when it became the next answer to leave: the responses of passes of its bank, and the WB_ACKs to its set. Responses queued later do not hold it. Once those have gone, it leaves at the latest once other responses have gone ahead of it in 15 cycles in which it could have left, if its bank has no pass response queued or the slice held no response credit in the cycle before, and otherwise once they have gone ahead of it in 63 such cycles. So a pass response can reach ``rsp_`` before an older entry answer (one that waits for its ``FILL``, for instance), and a hit's grant does not wait behind a fill's. Entry answers leave in the order in which the tracker took them.
+* A response sent from a pass (the grant of a plain hit, or a WB_ACK) that can leave goes before the answers of tracker entries. An entry answer waits for the responses that were queued when it became the next answer to leave, or that were queued in that cycle: the responses of passes of its bank, and the WB_ACKs to its set. Responses queued later do not hold it. Once those have gone, it leaves at the latest once other responses have gone ahead of it in 15 cycles in which it could have left, if its bank has no pass response queued or the slice held no response credit in the cycle before, and otherwise once they have gone ahead of it in 63 such cycles. So a pass response can reach ``rsp_`` before an older entry answer (one that waits for its ``FILL``, for instance), and a hit's grant does not wait behind a fill's. Entry answers leave in the order in which the tracker took them.
 * A response is never overtaken by a later response to the same core for the same line, because a core has at most one request outstanding for a line and an entry locks its line until its answer has left.
 * The response and invalidate links keep no order between them, even for one core and one line. An invalidate can leave before the grant of an earlier pass to the same core, for instance when a hit's grant waits for a response credit and a later miss in the set casts the line out. The core obligations below make this safe.
 * An ack or completion is taken whenever it arrives. When it retires an entry in the cycle in which a matching request is looked up, the request either waits and wakes at once or proceeds: both are allowed.

@@ -154,9 +154,9 @@ An entry answer waits until the last data-bank command of its entry is at the pi
 In the cycle in which it becomes the head of the answer queue, it notes the responses queued ahead of it: those of its bank's queue, the WB_ACKs in the WB_ACK queue and a WB_ACK in the late register.
 It waits until those of its bank's queue have gone and until those of the WB_ACKs that are to its set have gone, since an older response to its line must leave first, but responses queued after that cycle do not hold it.
 It leaves when no pass response and no WB_ACK can.
-A late WB_ACK that has been passed over in 15 cycles in which it could have left goes first.
+A late WB_ACK that has been passed over in 15 cycles in which it could have left goes before the pass responses.
 An entry answer that has been passed over in 15 such cycles goes first once its bank's queue is empty, or in a cycle that follows one in which the slice held no response credit, and one passed over in 63 such cycles goes first in any cycle.
-So an entry answer waits for the responses it noted, at most the 8 of its bank and 5 WB_ACKs, for the older responses of the other bank that go before them by age, and then for at most 63 cycles in which it could have left, or 15 when the link is short of credits, which bounds the time until its entry retires.
+So an entry answer waits for the responses it noted, at most the 8 of its bank and 5 WB_ACKs, for the responses of the other bank and the WB_ACKs that go before them in the link's own order, and then for at most 63 cycles in which it could have left, or 15 when the link is short of credits, which bounds the time until its entry retires.
 So the hits' responses keep the latency of their passes while fill grants wait for their data-bank commands.
 A bank starts a pass in A only while its queue has room for its passes already past A and one more, and the tracker chooses an answer only while the answer queue has room for it.
 
@@ -620,13 +620,13 @@ The request is captured in the cycle it arrives, and the response leaves in the 
 Behind two writing passes of the same bank the hit holds in R twice and takes 7 cycles, which is the limit.
 A hit that arrives while its bank is busy waits in the staging register and enters A as soon as the bank is free, so it loses no cycle beyond those holds.
 The response link adds no cycle while the hits' responses come at most one a cycle, because pass responses go before entry answers, the one whose request arrived first goes first, and a pass response waits for a WB_ACK held for the data-bank link, or for a late one, only if it is to that WB_ACK's set.
-An entry answer takes the cycle of a pass response in three cases only, each after it has been passed over in cycles in which it could have left: after 15 such cycles while its bank's queue is empty, when the response it displaces is one of the other bank or one of its own bank that arrives in that cycle; after 15 in a cycle that follows one without a response credit, when the pass responses are already waiting for credits; and after 63 in any cycle.
+An entry answer takes the cycle of a pass response in three cases only, each after it has been passed over in cycles in which it could have left: after 15 such cycles while its bank's queue is empty, when the response it displaces is one of the other bank or one of its own bank that arrives in that cycle; after 15 in a cycle that follows one in which the slice held no response credit, whichever response it displaces, since the link is then short of credits; and after 63 in any cycle.
 The responses that were ready in that cycle go a cycle later, and older responses that become ready meanwhile still go before them, so such a hit can lose more than one cycle. The bench leaves a hit that met the pins busy in every cycle from its due cycle out of the latency figure.
 With the banks drawn at random a bank can get more than one request in two cycles, so a hit can find more than two writing passes ahead, and the two banks' responses can meet at the pins. Both are conflicts for a bank or for the response link.
 
-The bench's latency run gives 7 cycles as its figure on seed 1: 5 unloaded, 7 behind two writing passes, at most 7 for three reads of one bank at every pair of spacings from one to four cycles, 7 for 527 and 809 hits among misses of other sets at 50% and 80% of a request per clock with the banks in turn, 7 for 487 and 393 hits with the banks drawn at random, and 7 for 36 hits while eight fills return.
-With the banks in turn it leaves out only WBs whose ``WR_CORE`` waited for the data-bank link past the limit (5 at 80%, 1 among the fills), which no WB_ACK can meet.
-With the banks at random and 80% it also leaves out 153 hits held behind more than two writes of their bank by the plan's pipeline, 181 behind a held pass of their bank, 31 that met the response pins busy in every cycle from the one in which their response was due, and 7 that met their set in the slice.
+The bench's latency run gives 7 cycles as its figure on seed 1: 5 unloaded, 7 behind two writing passes, at most 7 for three reads of one bank at every pair of spacings from one to four cycles, 7 for 503 and 801 hits among misses of other sets at 50% and 80% of a request per clock with the banks in turn, 7 for 498 and 549 hits with the banks drawn at random, and 7 for 36 hits while eight fills return.
+With the banks in turn it leaves out only WBs whose ``WR_CORE`` waited for the data-bank link past the limit (1 at 50%, 10 at 80%, 1 among the fills), which no WB_ACK can meet.
+With the banks at random it also leaves out 10 hits at 50% and 184 at 80% held behind more than two writes of their bank by the plan's pipeline, and at 80% 41 behind a held pass of their bank, 12 that met the response pins busy in every cycle from the one in which their response was due, and 4 that met their set in the slice.
 The latency run on 40 seeds is recorded in ``runs/release_1_3.rst``.
 
 Throughput
