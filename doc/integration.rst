@@ -122,7 +122,7 @@ The behaviour of each reset is stated in the interface specification, section Re
 Scan
 ----
 
-The slice has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, of 1,675 or 1,676 flip-flops each (13,402 in all in both revisions, in the release 1.4 run's layouts).
+The slice has 8 scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, of 1,676 or 1,677 flip-flops each (13,415 in all in both revisions, in the release 1.5 run's layouts).
 In shift, ``scan_en`` and ``test_mode`` are both 1 and ``clk`` carries the 100 MHz shift clock.
 ``test_mode`` opens all clock gates, including the one that makes ``clk_ctrl``, so all flip-flops shift on the one clock.
 Both resets should be held inactive while shifting.
@@ -241,8 +241,8 @@ It times the revision with the mesh-stop budgets of 560 ps in and 580 ps out fro
 It keeps the macros and their places, every other pin, every clock buffer and clock gate with its master and place, every flip-flop on its clock leaf, and every other cell's place.
 ``make check-eco-layout`` and ``make check-eco-tree`` check the pin order and the clock tree against the base, cell for cell.
 
-In the release 1.4 run (commit 127f6d4, ``runs/release_1_4.rst``) the script moved the 25 pins, added, moved and removed no cell, resized 18 cells in place where its repair found a slew above nine tenths of the limit on its extraction, and left the clock tree (1,084 cells, 184 of them clock gates, and 13,422 sinks) as it was.
-Its sign-off on that layout, against the limits that give the mesh-stop links 560 ps in and 580 ps out, ended in SIGNOFF PASS in its ``--record`` run and in its release run: setup +44.1 ps at SS and hold +7.6 ps at FF, IR drop 2.12% on VDD and 2.02% on VSS, 107.0 mW (14.01 mW of it in the standard cells), 71,014 placed standard cells, and every own check of the revision passing.
+In the release 1.5 run (commit 6026709, ``runs/release_1_5.rst``) the script moved the 25 pins, added, moved and removed no cell, resized 12 cells in place where its repair found a slew above nine tenths of the limit on its extraction, and left the clock tree (1,172 cells, 185 of them clock gates, and 13,435 sinks) as it was.
+Its sign-off on that layout, against the limits that give the mesh-stop links 560 ps in and 580 ps out, ended in SIGNOFF PASS in its ``--record`` run and in its release run: setup +51.0 ps at SS and hold +7.4 ps at FF, IR drop 2.12% on VDD and 1.97% on VSS, 107.3 mW (14.33 mW of it in the standard cells), 71,194 placed standard cells, and every own check of the revision passing.
 
 What the release run does not cover
 -----------------------------------

@@ -556,7 +556,7 @@ Cell count
 ~~~~~~~~~~
 
 The requirements' 50,000 placed cells was an estimate made before the RTL existed, from about 10,000 flip-flops and 40,000 other cells.
-At ``TRK_ENTRIES`` = 24, release 1.0 placed 82,568 cells, release 1.1 71,805, release 1.2 71,966, release 1.3 71,756 and release 1.4 places 71,014 (63,157 synthesized), and every one of them serves the function.
+At ``TRK_ENTRIES`` = 24, release 1.0 placed 82,568 cells, release 1.1 71,805, release 1.2 71,966, release 1.3 71,756, release 1.4 71,014 and release 1.5 places 71,194 (63,172 synthesized), and every one of them serves the function.
 Release 1.2 adds the response link's stamps, queues and pin choice, with 28 queue places against the 32 of release 1.1's single queue.
 The breakdown below is that of release 1.1's routed layout in its release run on commit 37863de (``runs/area_power_1_1.rst``), without tap and filler cells, with release 1.0's layout of commit 335bde9 beside it (``runs/area_power_1_0.rst``).
 

@@ -64,4 +64,7 @@ the same, junctions 20%              final   +20.5     0         +8.3       0   
 same layout (sign-off slack)         final   +44.1     0         +7.6       0          0    n/r         ``release_1_4.rst``
 release 1.4, limits with margin      final   +20.5     0         +8.3       0          0    n/r         ``release_1_4.rst``
 same layout, release 1.4 (sign-off)  final   +44.1     0         +7.6       0          0    34,438      ``release_1_4.rst``
+release 1.5 RTL, trial build         final   +34.4     0         +7.6       0          0    n/r         ``release_1_5.rst``
+same layout (sign-off slack)         final   +51.0     0         +7.4       0          0    n/r         ``release_1_5.rst``
+same layout, release 1.5 (sign-off)  final   +51.0     0         +7.4       0          0    34,439      ``release_1_5.rst``
 ===================================  ======  ========  ========  =========  =========  ===  ==========  ==========================
